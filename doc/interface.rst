@@ -118,7 +118,8 @@ Band ports
 
 ``ecf_band`` is hardened once and placed four times. Every port is registered inside the band with no
 logic between pin and flop, except ``flow_ready`` and ``cov_ready``, which enable the band's own output
-registers through logic and have a port budget of their own.
+registers through logic and have a port budget of their own, and the ``ACK`` decode of ``ring_in_data``
+(see Register ring).
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +254,10 @@ A packet is four beats on consecutive cycles with ``ring_in_valid`` high:
      - [7:0]
      - ``DATA[7:0]``
 
+Beat 0 leaves a node while beat 1 is still at the node's ring input pins, so the addressed node decodes
+``ACK`` from the address at the pins. This short decode is the one path on the ring ports with logic
+between pin and flop, and it lies within the band's port budget.
+
 - A beat with valid high after a cycle with valid low, or after reset, is beat 0. The fifth consecutive
   valid beat is beat 0 of the next packet, so packets may follow each other with no gap.
 - Every node forwards beat 0 with ``HOP`` decremented modulo 8, and bits [5:3] as received.
@@ -260,8 +265,8 @@ A packet is four beats on consecutive cycles with ``ring_in_valid`` high:
   ``ACK`` = 0 otherwise. Other nodes forward ``ACK`` as received.
 - An addressed read replaces beats 2 and 3 with the register's value (zero for an address that the node
   does not implement). An addressed write takes ``DATA`` into the register in the cycle after beat 3 arrives.
-- A packet cut short by valid low before beat 3 is forwarded as received, with ``HOP`` decremented and
-  read data substituted as far as it went, and writes nothing.
+- A packet cut short by valid low before beat 3 is forwarded as received, with ``HOP`` decremented
+  and ``ACK`` decided if beat 1 arrived, and read data substituted as far as it went, and writes nothing.
 - A node served a read if the address is implemented, and a write if the register is writable and the
   write is allowed. An ignored write leaves the register unchanged.
 - The ring is reset by ``ref_rst_n``. Beats that arrive while a node is in reset are lost, and the node's
