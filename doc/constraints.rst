@@ -1,0 +1,228 @@
+Constraints
+===========
+
+The design has two clocks. ``core_clk`` (8.695 ns, 115 MHz) runs the datapath, the links and the solver, and
+``ref_clk`` (40 ns, 25 MHz) runs the register ring, PLL control, PLL bypass and scan shift. At the top,
+``core_clk`` is created on ``u_pll/CLK_OUT`` and reaches the core registers and the bands through the clock
+mux. In ``bypass`` and ``shift`` the mux passes ``ref_clk``, so the top has that clock alone, and the band's
+``core_clk`` port carries a 40 ns clock. The forwarded clock ``core_clk_out`` is a generated clock on its
+port, divided by one from the mux input that is live in the mode.
+
+Each level has one constraint file and a small file per sign-off mode, which names the mode and reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - read by
+   * - ``sdc/ecf_band.sdc``, ``sdc/ecf_top.sdc``
+     - the flow, alone (functional clocks, ``test_mode`` and ``scan_en`` free)
+   * - ``sdc/ecf_band_func.sdc``, ``_bypass``, ``_shift``
+     - sign-off of the band, one mode each
+   * - ``sdc/ecf_top_func.sdc``, ``_bypass``, ``_shift``
+     - sign-off of the top, one mode each
+
+Every file sets 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock, 5% early and late derates on
+cell and net delays, ``sg13g2_buf_2`` as the driver of every input (clock ports too) and 20 fF on every
+output. Timing views for hand-off are written with the Tcl variable ``ecf_views`` set, which leaves the clock
+ports undriven, because the view would otherwise count that driver into every arc.
+
+Modes
+-----
+
+The sign-off modes hold the mode pins by case analysis. The flow holds only ``pll_bypass``, so that the
+shift paths are timed and repaired together with the functional ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``pll_bypass``
+     - ``test_mode``
+     - ``scan_en``
+     - top clocks
+     - band clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - ``ref_clk`` 40 ns, ``core_clk`` 8.695 ns
+     - ``ref_clk`` 40 ns, ``core_clk`` 8.695 ns
+   * - ``bypass``
+     - 1
+     - 0
+     - 0
+     - ``ref_clk`` 40 ns
+     - ``ref_clk`` 40 ns, ``core_clk`` 40 ns
+   * - ``shift``
+     - 0
+     - 1
+     - 1
+     - ``ref_clk`` 40 ns
+     - ``ref_clk`` 40 ns, ``core_clk`` 40 ns
+   * - flow
+     - 0
+     - free
+     - free
+     - ``ref_clk``, ``core_clk``
+     - ``ref_clk``, ``core_clk``
+
+``pll_bypass`` is static, and in ``shift`` ``test_mode`` already selects ``ref_clk``, so ``shift`` is timed
+with ``pll_bypass`` low.
+
+Port budgets
+------------
+
+A port delay counts from the mean clock arrival at our own registers (``at_mean_arrival`` of the sign-off
+helper), which is the clock edge itself before the tree is built. Every minimum delay is 0 ns. The lanes
+take the core clock of the mode, which is ``ref_clk`` in ``bypass`` and ``shift``.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - delay outside
+     - modes
+   * - ``samp*_valid``, ``samp*_data`` in, ``samp*_ready`` out
+     - core
+     - 3.9 ns
+     - all
+   * - ``flow*_valid``, ``flow*_data``, ``core_rst_out_n`` out, ``flow*_ready`` in
+     - core
+     - 3.5 ns
+     - all
+   * - ``ring_in_*`` in, ``ring_out_*`` out
+     - ``ref_clk``
+     - 20 ns
+     - all
+   * - ``scan_in``, ``scan_out``
+     - ``ref_clk``
+     - 20 ns
+     - ``shift``
+
+A band port has 1.5 ns inside the band, from the mean clock arrival to the pin register's data pin or from
+its clock to the output pin. ``flow_ready`` and ``cov_ready`` reach the output registers' enables through
+logic and have 3.0 ns. The band's SDC therefore sets each delay to the period less the time inside:
+
+.. list-table:: Band ports
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``
+     - ``bypass``, ``shift``
+   * - ``samp_*``, ``eig_valid``, ``eig_data`` in, ``samp_ready``, ``flow_valid``, ``flow_data``,
+       ``cov_valid``, ``cov_data``, ``eig_ready`` out
+     - ``core_clk``
+     - 7.195 ns
+     - 38.5 ns
+   * - ``flow_ready``, ``cov_ready``
+     - ``core_clk``
+     - 5.695 ns
+     - 37.0 ns
+   * - ``ring_*``
+     - ``ref_clk``
+     - 38.5 ns
+     - 38.5 ns
+   * - ``scan_in``, ``scan_out``
+     - ``ref_clk``
+     - bounded, see below
+     - 38.5 ns in ``shift``
+
+The same figures stand in ``signoff/ecf_band.toml`` as ``[[timing.port]]`` entries, so that sign-off holds
+the band's SDC to them. What the top has left for its own buffers and wires follows from one core cycle less
+the setup uncertainty:
+
+.. list-table:: Shares of a core cycle (8.695 ns) in ``func``
+   :header-rows: 1
+
+   * - path
+     - outside
+     - top
+     - band
+   * - sample lane, port to band register
+     - 3.9
+     - 2.995
+     - 1.5
+   * - flow lane, band register to port
+     - 3.5
+     - 3.395
+     - 1.5
+   * - ``flow*_ready``, port to band enable
+     - 3.5
+     - 1.895
+     - 3.0
+   * - covariance and eigenvector data, solver to band and back
+     - 0
+     - 6.895
+     - 1.5
+   * - ``cov_ready``, solver register to band enable
+     - 0
+     - 5.395
+     - 3.0
+
+The ring has 18.2 ns at the top between the 20 ns outside and the band's 1.5 ns. ``flow*_ready`` has the
+smallest share, which is why the flow lane's pins sit on the east edge of both the die and the band. These
+shares are proved only by flat timing of both levels with extracted parasitics.
+
+Exceptions
+----------
+
+No clock groups are used, because they would remove the bound on the crossings. Each exception below has its
+reason written beside it in the SDC too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - level, modes
+     - reason
+   * - ``set_max_delay`` of one capturing period with ``-ignore_clock_latency``, and ``set_false_path -hold``,
+       from ``ref_clk`` to ``core_clk`` and back
+     - top ``func``; band ``func`` and ``bypass``
+     - The two clocks have no known phase. Every crossing is a two-flop synchronizer or data held stable under
+       one, so a delay within one period of the capturing clock is all it needs. At the band in ``bypass`` the
+       two ports have no known phase either. In ``shift`` the band times them as one clock, because the top
+       then drives both from ``ref_clk`` and the scan chain crosses between them through its lockup latch.
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``core_rst_n`` (one core period), ``ref_rst_n`` and
+       ``cfg_rst_n`` (40 ns)
+     - both, all
+     - The resets assert asynchronously and are released through two-flop synchronizers, or straight from the
+       pin in test mode, so assertion needs a bound and no hold check.
+   * - ``set_false_path -to u_pll/REF_DIV``, ``FB_DIV``, ``POST_DIV``
+     - top, all
+     - The divider pins change only while the PLL is held in reset: ``PLL_CTRL.RESET`` gates every divider
+       write, and ``test_mode`` holds ``RESET`` high. Sign-off does not prove a false path inside one clock, so
+       this rests on the ``r6_pll`` bench run, which must show that the divider pins change only while
+       ``RESET`` is high.
+   * - ``set_max_delay`` of 40 ns and ``set_false_path -hold`` from ``u_pll/LOCK``
+     - top, all
+     - LOCK is asynchronous and enters the ring domain through a two-flop synchronizer. The PLL view gives it
+       no arc. The timer then warns that LOCK is no valid start point (STA-1554) and still times the bounded
+       path from it, which a ``-through`` bound does not do.
+   * - ``set_max_delay`` of 40 ns and ``set_false_path -hold`` from ``scan_in`` and to ``scan_out``
+     - both, ``func`` and ``bypass``
+     - Scan data moves only in ``shift``, where the ports are timed against ``ref_clk``. Elsewhere they belong
+       to no clock and are kept bounded. A synthesized netlist has no chains yet, so the bound is set only
+       where ``scan_in`` reaches a register.
+   * - ``create_clock`` on ``u_pll/CLK_OUT``
+     - top, ``func``
+     - The PLL output is the root of the core clock.
+   * - case analysis on ``pll_bypass``, ``test_mode``, ``scan_en``
+     - both, per mode
+     - The mode pins are static in each mode (see Modes).
+
+Flow use
+--------
+
+The flow reads ``sdc/ecf_band.sdc`` or ``sdc/ecf_top.sdc`` alone. The functional clocks stand, and
+``test_mode`` and ``scan_en`` are free, so the shift paths between registers of one clock get hold repair.
+The free test pins then take an input delay of 20 ns on ``ref_clk``, and ``scan_in`` and ``scan_out`` their
+shift budgets. Those paths cross from ``ref_clk`` into core registers, so a 40 ns bound from these ports
+takes the place of the crossing bound there. At the top the free ``test_mode`` leaves the clock mux live, so
+the core registers see both clocks in the flow. Sign-off times each mode with the mux held.
+
+Before the tree is built, ``at_mean_arrival`` gives the clock alone. The flow must read the SDC again after
+the tree with ``clock_tree_built`` set, and ahead of timing repair, so that the budgets count from the mean
+arrival of the built tree.

@@ -1,0 +1,2 @@
+set ecf_mode shift
+source [file join [file dirname [info script]] ecf_band.sdc]

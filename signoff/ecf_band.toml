@@ -1,0 +1,126 @@
+include = "signoff/ecf_band.limits.toml"
+design = "designs/ecf_band.json"
+
+# The layout judged. Checks that need no routing also run on an earlier database, as in -D layout=build/ecf_band/3_place.odb.
+[vars]
+layout = "build/ecf_band/6_final.odb"
+
+[files]
+synth = "build/ecf_band/1_synth.v"
+odb = "$layout"
+gds = "build/ecf_band/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/ecf_band_func.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc = ["sdc/ecf_band_bypass.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ecf_band_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Only the top's RTL, in which the band is tested, instantiates the PLL.
+[[macro]]
+name = "ecf_pll"
+model = ["views/ecf_pll/ecf_pll_model.sv"]
+
+# PORT BUDGETS
+# Time left outside the band in a core or ring cycle. Every port has 1.5 ns inside the band from the mean
+# clock arrival, and the two ready inputs, which reach output register enables through logic, have 3.0 ns.
+[[timing.port]]
+name = ["flow_ready", "cov_ready"]
+modes = ["func"]
+input_ns = [0.0, 5.695]
+
+[[timing.port]]
+name = ["flow_ready", "cov_ready"]
+modes = ["bypass", "shift"]
+input_ns = [0.0, 37.0]
+
+[[timing.port]]
+name = ["samp*", "flow*", "cov*", "eig*"]
+modes = ["func"]
+input_ns = [0.0, 7.195]
+output_ns = [0.0, 7.195]
+
+[[timing.port]]
+name = ["samp*", "flow*", "cov*", "eig*"]
+modes = ["bypass", "shift"]
+input_ns = [0.0, 38.5]
+output_ns = [0.0, 38.5]
+
+[[timing.port]]
+name = ["ring*"]
+input_ns = [0.0, 38.5]
+output_ns = [0.0, 38.5]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 38.5]
+output_ns = [0.0, 38.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "the lockup latch between the ring and core parts of chain 0, open while the ring clock is low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches both chains after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "ref_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so that the tester drives every register's reset from the pins"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "ref_rst_n"]
+modes = ["func", "bypass"]
+reason = "the reset pins assert asynchronously and are released by two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring.u_cfg_sync.sync_stage2_reg"]
+to = ["u_core_rst_sync.*"]
+reason = "cfg_frozen holds the core reset synchronizer in reset until the ring domain has seen cfg_rst_n high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_cfg_sync.sync_stage2_reg", "u_ring.status_acknowledge_reg", "u_ring.status_request_reg",
+        "u_ring.core_running_reg"]
+reason = "cfg_frozen into the core domain, the status handshake toggles both ways and the core run flag into the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_lines[*]_reg", "u_ring.snapshot_rank2_reg", "u_ring.snapshot_flow_shift[*]_reg"]
+to = ["u_ring.cfg_lines[*]_reg", "u_ring.cfg_rank2_reg", "u_ring.cfg_flow_shift[*]_reg"]
+reason = "the snapshot is frozen before the core copy stops loading, which follows cfg_frozen through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_held[*]_reg"]
+to = ["u_ring.status_value[*]_reg"]
+reason = "the held counters change only after the acknowledge, and the ring side loads them when the synchronized request toggles"
