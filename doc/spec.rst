@@ -268,3 +268,77 @@ top segment followed by one band chain. Shift runs on ``ref_clk`` at 25 MHz. Clo
 covariance and solver registers. A chain passes from the ring domain to the core domain only through a lockup
 latch (``sg13g2_dllrq_1``), so that chains stay within 10% of each other, and no chain ends on a
 synchronizer's first stage.
+
+Floorplan
+---------
+
+The die is a column of four bands with a top column on the west. Samples enter on the west edge and cross
+the top column to each band's west end. Flow leaves each band's east end straight to the east edge. The PLL,
+the clock mux and the clock root sit at the foot of the top column, and the solver halfway up it, so that no
+band's west end is more than about 1.3 mm from it. All four bands are placed R0, with 20 um channels that hold
+no cells.
+
+Band
+^^^^
+
+The band is three macro slots wide. The 64x64 and two 512x64 SRAMs stand along the north edge (R0), and two
+512x64 along the south edge (MX), so that every SRAM's pins face the logic band between the rows. The third
+south slot is a logic bay for the projection. Samples, links, ring, clocks, resets and scan are on the west
+edge, flow on the east edge. Every macro has a 10 um halo.
+
+We size the band from its measured synthesis, because the first count came out at 2.5 times the estimate
+(runs, trial synthesis). Utilization is our own figure: standard-cell area, fill and decap aside, over the
+core area left free by the macros and their halos. Sign-off's ``utilisation_pct`` counts macros over the whole
+core and reads higher, so both are reported.
+
+.. list-table:: Band outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - sizing area, 1.4 times the synthesized area (scan flops, then 15 to 20% for the tree and repair)
+     - 877,736 um2
+   * - free area at 52% utilization
+     - 1,687,954 um2
+   * - core width, three slots of 784.48 um and two 20 um gaps
+     - 2,393.76 um
+   * - free area beside the macros (south-east bay, pocket under the 64x64)
+     - 260,908 um2
+   * - logic band, (1,687,954 - 260,908) / 2,393.76
+     - 596 um
+   * - core height, 2 x 191.34 + 2 x 10 + 596 um on the 3.78 um row grid
+     - 1,001.70 um
+   * - band die
+     - 2,398.56 x 1,009.26 um
+
+Top
+^^^
+
+The top column is 320 um wide, and a 30 um strip on the east holds the flow lanes' port buffers. Four bands
+and three channels give a die of 2,753.76 x 4,105.08 um (1.49:1). A 300 um top column would give 1.502:1, over
+the 1.5:1 limit. The PLL (160 x 160 um) sits in the south-west corner with a 20 um halo free of cells, and
+nothing routes over it below TopMetal2 but the wires to its pins. Its ``VDDA`` comes in on its own TopMetal2
+straps from the south edge and is never joined to ``VDD``. Ring, reference clock, resets and test pins are on
+the south edge between the PLL and the foot of ``u_band3``, sample pins on the west edge and flow pins on the
+east edge, each at its band's height.
+
+Power
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+   * - band
+     - Metal1 rails, Metal5 straps, a Metal5 macro grid across the SRAMs' Metal4 supply pins, TopMetal1 straps
+       that are the band's supply pins
+   * - top
+     - Metal1 rails in the top column, TopMetal1 straps, TopMetal2 straps across the die joined to the bands'
+       TopMetal1 by a macro grid, no TopMetal1 over the PLL keep-out
+   * - PLL
+     - ``VDDA`` alone on TopMetal2 straps from the south edge
+
+The 3% static IR limit per digital rail is shared out as 1.5% in the band and 1.5% at the top, because the
+drops of the two levels add. The top's IR analysis must draw the bands' own current, so the band's Liberty
+view carries its workload power on its supply pins, as the PLL's carries its 4 mA on ``VDDA``.
