@@ -164,16 +164,19 @@ window, because the line buffer holds no fifth line.
 
    * - item
      - cycles
-   * - window sum and normalization in the band
-     - 64
+   * - window sum and normalization in the band (first beat offered)
+     - 55
    * - first covariance transfer (16 beats) and link registers
      - 20
-   * - four solves
-     - 4 x 426 = 1,704
+   * - four solves, the first 433 and the next three 436 with the covariance waiting in staging
+     - 1,741
    * - link registers back
      - 4
    * - total, against 2,048
-     - 1,792
+     - 1,820
+
+The solver note gives the cycle count of a solve. The workload run of the testbench measured a longest solve
+of 440 cycles and a longest wait of 1,819 cycles.
 
 Clocks, resets and modes
 ------------------------

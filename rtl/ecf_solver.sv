@@ -197,11 +197,14 @@ module ecf_solver (
 
   logic                issue_valid;
   logic [29:0]         issue_x_raw;
+  logic [26:0]         issue_pivot_re;
+  logic [26:0]         issue_pivot_im;
   logic [29:0]         issue_y_raw;
   logic [1:0]          issue_quarter;
   logic [29:0]         issue_x;
   logic [29:0]         issue_y;
   logic                issue_leader;
+  logic                issue_sign;
   logic [1:0]          issue_code;
   logic [2:0]          issue_source_a;
   logic                issue_negate_a;
@@ -210,7 +213,6 @@ module ecf_solver (
   logic                issue_suppress;
   logic [TAG_BITS-1:0] issue_tag;
   logic [TAG_BITS-1:0] last_tag;
-  logic                last_valid;
   logic [29:0]         last_constant_x;
   logic [29:0]         last_constant_y;
   logic                result_valid;
@@ -236,6 +238,8 @@ module ecf_solver (
   logic        out_valid;
   logic        out_advance;
   logic [31:0] out_word;
+  logic [23:0] fetch_re;
+  logic [23:0] fetch_im;
   logic        last_beat_taken;
   logic [15:0] staged_time;
   logic [15:0] active_time;
@@ -315,14 +319,38 @@ module ecf_solver (
   // Entries are loaded in the order in which the first step reads them.
   always_comb begin
     case (normalize_count)
-      4'd0: begin read_index_a = 4'd4;  read_index_b = 4'd5;  end
-      4'd1: begin read_index_a = 4'd14; read_index_b = 4'd15; end
-      4'd2: begin read_index_a = 4'd6;  read_index_b = 4'd7;  end
-      4'd3: begin read_index_a = 4'd12; read_index_b = 4'd13; end
-      4'd4: begin read_index_a = 4'd8;  read_index_b = 4'd9;  end
-      4'd5: begin read_index_a = 4'd10; read_index_b = 4'd11; end
-      4'd6: begin read_index_a = 4'd0;  read_index_b = 4'd1;  end
-      default: begin read_index_a = 4'd2; read_index_b = 4'd3; end
+      4'd0: begin
+        read_index_a = 4'd4;
+        read_index_b = 4'd5;
+      end
+      4'd1: begin
+        read_index_a = 4'd14;
+        read_index_b = 4'd15;
+      end
+      4'd2: begin
+        read_index_a = 4'd6;
+        read_index_b = 4'd7;
+      end
+      4'd3: begin
+        read_index_a = 4'd12;
+        read_index_b = 4'd13;
+      end
+      4'd4: begin
+        read_index_a = 4'd8;
+        read_index_b = 4'd9;
+      end
+      4'd5: begin
+        read_index_a = 4'd10;
+        read_index_b = 4'd11;
+      end
+      4'd6: begin
+        read_index_a = 4'd0;
+        read_index_b = 4'd1;
+      end
+      default: begin
+        read_index_a = 4'd2;
+        read_index_b = 4'd3;
+      end
     endcase
   end
 
@@ -531,14 +559,33 @@ module ecf_solver (
   // PRE-ROTATION
   always_comb begin
     case (issue_quarter)
-      2'd1: begin issue_x = ~issue_y_raw; issue_y = issue_x_raw;  end
-      2'd2: begin issue_x = ~issue_x_raw; issue_y = ~issue_y_raw; end
-      2'd3: begin issue_x = issue_y_raw;  issue_y = ~issue_x_raw; end
-      default: begin issue_x = issue_x_raw; issue_y = issue_y_raw; end
+      2'd1: begin
+        issue_x = ~issue_y_raw;
+        issue_y = issue_x_raw;
+      end
+      2'd2: begin
+        issue_x = ~issue_x_raw;
+        issue_y = ~issue_y_raw;
+      end
+      2'd3: begin
+        issue_x = issue_y_raw;
+        issue_y = ~issue_x_raw;
+      end
+      default: begin
+        issue_x = issue_x_raw;
+        issue_y = issue_y_raw;
+      end
     endcase
   end
 
   assign issue_tag = {issue_suppress, decode_kind, decode_slot};
+
+  // The first digit of a leader comes from the register that feeds it, not through the issue
+  // multiplexer.
+  assign issue_pivot_re = off_re[decode_entry];
+  assign issue_pivot_im = off_im[decode_entry];
+  assign issue_sign = (decode_class == 3'd0) ? (issue_pivot_re[26] ^ issue_pivot_im[26])
+                                             : (decode_second ? angle_y_second[29] : angle_y_first[29]);
 
   ecf_solver_pipeline #(
     .TAG_BITS (TAG_BITS)
@@ -550,6 +597,7 @@ module ecf_solver (
     .issue_x         (issue_x),
     .issue_y         (issue_y),
     .issue_leader    (issue_leader),
+    .issue_sign      (issue_sign),
     .issue_code      (issue_code),
     .issue_source_a  (issue_source_a),
     .issue_negate_a  (issue_negate_a),
@@ -557,7 +605,6 @@ module ecf_solver (
     .issue_negate_b  (issue_negate_b),
     .issue_tag       (issue_tag),
     .last_tag        (last_tag),
-    .last_valid      (last_valid),
     .last_constant_x (last_constant_x),
     .last_constant_y (last_constant_y),
     .result_valid    (result_valid),
@@ -600,9 +647,60 @@ module ecf_solver (
     end
   end
 
-  // WRITE-BACK DECODE
+  // WRITE-BACK ADDERS
+  // Four adders serve the butterflies of the phased cross block and the outputs of the two-sided
+  // rotation: the two sums and the two differences, in either order, of the held and the new result.
   logic [5:0]  result_slot;
   logic [1:0]  result_kind;
+  logic [30:0] x_sum;
+  logic [30:0] x_difference;
+  logic [30:0] y_sum;
+  logic [30:0] y_difference;
+  logic        x_reversed;
+  logic        y_reversed;
+  logic        conjugate_result;
+
+  assign conjugate_result = result_slot[1] && result_kind != 2'd0;
+  assign x_reversed = result_slot == 6'd5 || (result_slot[1] && result_kind == 2'd2 && result_slot >= 6'd24);
+  assign y_reversed = (result_slot == 6'd5 && result_kind == 2'd0) || (result_slot >= 6'd24 && !conjugate_result);
+
+  ecf_solver_adder #(
+    .WIDTH (31)
+  ) u_x_sum (
+    .a        ({hold_x[29], hold_x}),
+    .b        ({result_x[29], result_x}),
+    .carry_in (1'b0),
+    .sum      (x_sum)
+  );
+
+  ecf_solver_adder #(
+    .WIDTH (31)
+  ) u_x_difference (
+    .a        (x_reversed ? {result_x[29], result_x} : {hold_x[29], hold_x}),
+    .b        (x_reversed ? ~{hold_x[29], hold_x} : ~{result_x[29], result_x}),
+    .carry_in (1'b1),
+    .sum      (x_difference)
+  );
+
+  ecf_solver_adder #(
+    .WIDTH (31)
+  ) u_y_sum (
+    .a        ({hold_y[29], hold_y}),
+    .b        ({result_y[29], result_y}),
+    .carry_in (1'b0),
+    .sum      (y_sum)
+  );
+
+  ecf_solver_adder #(
+    .WIDTH (31)
+  ) u_y_difference (
+    .a        (y_reversed ? {result_y[29], result_y} : {hold_y[29], hold_y}),
+    .b        (y_reversed ? ~{hold_y[29], hold_y} : ~{result_y[29], result_y}),
+    .carry_in (1'b1),
+    .sum      (y_difference)
+  );
+
+  // WRITE-BACK DECODE
   logic        result_suppress;
   logic        write_pivot;
   logic [2:0]  write_pivot_entry;
@@ -639,19 +737,10 @@ module ecf_solver (
     write_pivot_entry = pivot_entry(result_kind, result_slot[0]);
     part = result_slot[1];
     conjugate_frame = part && result_kind != 2'd0;
-    s11 = {hold_x[29], hold_x} + {result_x[29], result_x};
-    if (part && result_kind == 2'd2) begin
-      s22 = {result_x[29], result_x} - {hold_x[29], hold_x};
-    end else begin
-      s22 = {hold_x[29], hold_x} - {result_x[29], result_x};
-    end
-    if (conjugate_frame) begin
-      s12 = {result_y[29], result_y} + {hold_y[29], hold_y};
-      s21 = {hold_y[29], hold_y} - {result_y[29], result_y};
-    end else begin
-      s12 = {result_y[29], result_y} - {hold_y[29], hold_y};
-      s21 = {hold_y[29], hold_y} + {result_y[29], result_y};
-    end
+    s11 = x_sum;
+    s22 = x_difference;
+    s12 = conjugate_frame ? y_sum : y_difference;
+    s21 = conjugate_frame ? y_difference : y_sum;
     write_cross = result_valid && !result_suppress && (result_slot == 6'd25 || result_slot == 6'd27);
     write_cross_part = part;
     cross_value[0] = saturate_27($signed(s11) >>> 3);
@@ -694,29 +783,16 @@ module ecf_solver (
           hold_y <= result_y;
         end
         6'd3: begin
-          butterfly_p[0] <= saturate_29({hold_x[29], hold_x} + {result_x[29], result_x});
-          butterfly_g[0] <= saturate_29({hold_x[29], hold_x} - {result_x[29], result_x});
-          if (result_kind == 2'd2) begin
-            butterfly_p[1] <= saturate_29({hold_y[29], hold_y} - {result_y[29], result_y});
-            butterfly_g[1] <= saturate_29({hold_y[29], hold_y} + {result_y[29], result_y});
-          end else begin
-            butterfly_p[1] <= saturate_29({hold_y[29], hold_y} + {result_y[29], result_y});
-            butterfly_g[1] <= saturate_29({hold_y[29], hold_y} - {result_y[29], result_y});
-          end
+          butterfly_p[0] <= saturate_29(x_sum);
+          butterfly_g[0] <= saturate_29(x_difference);
+          butterfly_p[1] <= saturate_29((result_kind == 2'd2) ? y_difference : y_sum);
+          butterfly_g[1] <= saturate_29((result_kind == 2'd2) ? y_sum : y_difference);
         end
         6'd5: begin
-          butterfly_q[0] <= saturate_29({result_x[29], result_x} - {hold_x[29], hold_x});
-          butterfly_h[0] <= saturate_29({hold_x[29], hold_x} + {result_x[29], result_x});
-          if (result_kind == 2'd0) begin
-            butterfly_q[1] <= saturate_29({result_y[29], result_y} - {hold_y[29], hold_y});
-          end else begin
-            butterfly_q[1] <= saturate_29({hold_y[29], hold_y} + {result_y[29], result_y});
-          end
-          if (result_kind == 2'd0) begin
-            butterfly_h[1] <= saturate_29({hold_y[29], hold_y} + {result_y[29], result_y});
-          end else begin
-            butterfly_h[1] <= saturate_29({hold_y[29], hold_y} - {result_y[29], result_y});
-          end
+          butterfly_q[0] <= saturate_29(x_difference);
+          butterfly_h[0] <= saturate_29(x_sum);
+          butterfly_q[1] <= saturate_29((result_kind == 2'd0) ? y_difference : y_sum);
+          butterfly_h[1] <= saturate_29((result_kind == 2'd0) ? y_sum : y_difference);
         end
         default: begin
         end
@@ -733,109 +809,125 @@ module ecf_solver (
       half_second <= 1'b0;
     end else if (decode_valid && decode_class == 3'd0) begin
       if (decode_second) begin
-        zero_second <= issue_x_raw == 30'd0 && issue_y_raw == 30'd0;
-        half_second <= issue_x_raw[29];
+        zero_second <= issue_pivot_re == 27'd0 && issue_pivot_im == 27'd0;
+        half_second <= issue_pivot_re[26];
       end else begin
-        zero_first <= issue_x_raw == 30'd0 && issue_y_raw == 30'd0;
-        half_first <= issue_x_raw[29];
+        zero_first <= issue_pivot_re == 27'd0 && issue_pivot_im == 27'd0;
+        half_first <= issue_pivot_re[26];
       end
     end
   end
 
   // DIAGONAL UNIT
-  // One adder behind a register of operands. Operands chosen in slots 8 to 13 give the sums and
-  // spreads of the step's pairs, those chosen in slots 40 to 43 the new diagonal entries once the
-  // angle vectoring has delivered rho. Every result is written one slot after its operands.
+  // One adder between a register of operands and a register of its sum. Operands chosen in slots
+  // 8 to 13 give the sums and spreads of the step's pairs, those chosen in slots 40, 41, 43 and 44
+  // the new diagonal entries once the angle vectoring has delivered rho. A result is written two
+  // slots after its operands were chosen.
   logic        diagonal_active;
   logic        diagonal_second;
   logic [1:0]  diagonal_p;
   logic [1:0]  diagonal_q;
   logic [31:0] diagonal_a;
   logic [31:0] diagonal_b;
-  logic        diagonal_subtract;
-  logic        diagonal_round;
-  logic [3:0]  diagonal_operation;
+  logic        diagonal_invert;
+  logic        diagonal_carry;
+  logic [2:0]  diagonal_operation;
   logic [1:0]  diagonal_target;
   logic        diagonal_target_second;
-  logic        diagonal_write;
+  logic        diagonal_target_zero;
+  logic [2:0]  sum_operation;
+  logic [1:0]  sum_target;
+  logic        sum_target_second;
+  logic        sum_target_zero;
   logic [31:0] diagonal_sum;
+  logic        diagonal_write;
+  logic [1:0]  diagonal_write_target;
   logic [26:0] diagonal_value;
 
   assign diagonal_active = decode_step <= 4'(LAST_STEP);
   assign diagonal_second = (decode_slot >= 6'd11 && decode_slot <= 6'd13) || decode_slot == 6'd41
-                           || decode_slot == 6'd43;
+                           || decode_slot == 6'd44;
   assign diagonal_p = pair_first(decode_kind, diagonal_second);
   assign diagonal_q = pair_second(decode_kind, diagonal_second);
 
-  // operation codes: 1 sum, 2 difference, 3 reversed difference, 4 upper entry, 5 lower entry
+  // operation codes: 1 sum plus one, 2 difference, 3 reversed difference, 4 upper entry, 5 lower entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      diagonal_operation <= 4'd0;
-    end else if (!diagonal_active) begin
-      diagonal_operation <= 4'd0;
+      diagonal_operation <= 3'd0;
+      sum_operation <= 3'd0;
     end else begin
-      case (decode_slot)
-        6'd8, 6'd11: diagonal_operation <= 4'd1;
-        6'd9, 6'd12: diagonal_operation <= 4'd2;
-        6'd10, 6'd13: diagonal_operation <= 4'd3;
-        6'd40, 6'd41: diagonal_operation <= 4'd4;
-        6'd42, 6'd43: diagonal_operation <= 4'd5;
-        default: diagonal_operation <= 4'd0;
-      endcase
+      sum_operation <= diagonal_operation;
+      diagonal_operation <= 3'd0;
+      if (diagonal_active) begin
+        case (decode_slot)
+          6'd8, 6'd11: diagonal_operation <= 3'd1;
+          6'd9, 6'd12: diagonal_operation <= 3'd2;
+          6'd10, 6'd13: diagonal_operation <= 3'd3;
+          6'd40, 6'd41: diagonal_operation <= 3'd4;
+          6'd43, 6'd44: diagonal_operation <= 3'd5;
+          default: diagonal_operation <= 3'd0;
+        endcase
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     diagonal_target_second <= diagonal_second;
-    diagonal_target <= (decode_slot == 6'd42 || decode_slot == 6'd43) ? diagonal_q : diagonal_p;
-    diagonal_round <= 1'b0;
-    diagonal_subtract <= 1'b0;
+    diagonal_target_zero <= diagonal_second ? zero_second : zero_first;
+    diagonal_target <= (decode_slot == 6'd43 || decode_slot == 6'd44) ? diagonal_q : diagonal_p;
+    diagonal_invert <= 1'b1;
+    diagonal_carry <= 1'b1;
     case (decode_slot)
       6'd8, 6'd11, 6'd9, 6'd12: begin
         diagonal_a <= {{5{diagonal[diagonal_p][26]}}, diagonal[diagonal_p]};
         diagonal_b <= {{5{diagonal[diagonal_q][26]}}, diagonal[diagonal_q]};
-        diagonal_subtract <= decode_slot == 6'd9 || decode_slot == 6'd12;
+        diagonal_invert <= decode_slot == 6'd9 || decode_slot == 6'd12;
       end
       6'd10, 6'd13: begin
         diagonal_a <= {{5{diagonal[diagonal_q][26]}}, diagonal[diagonal_q]};
         diagonal_b <= {{5{diagonal[diagonal_p][26]}}, diagonal[diagonal_p]};
-        diagonal_subtract <= 1'b1;
       end
       6'd40, 6'd41: begin
         diagonal_a <= {{2{diagonal_second ? total_second[27] : total_first[27]}},
                        diagonal_second ? total_second : total_first, 2'b00};
         diagonal_b <= {2'b00, diagonal_second ? rho_second : rho_first};
-        diagonal_subtract <= ~(diagonal_second ? positive_second : positive_first);
-        diagonal_round <= 1'b1;
+        diagonal_invert <= ~(diagonal_second ? positive_second : positive_first);
+        diagonal_carry <= ~(diagonal_second ? positive_second : positive_first);
       end
       default: begin
         diagonal_a <= {{4{diagonal_second ? total_second[27] : total_first[27]}},
                        diagonal_second ? total_second : total_first};
         diagonal_b <= {{5{diagonal[diagonal_p][26]}}, diagonal[diagonal_p]};
-        diagonal_subtract <= 1'b1;
+        diagonal_carry <= 1'b0;
       end
     endcase
   end
 
-  // The rounding constant 4 of the upper entry goes in as the carry word's bit 2.
-  assign diagonal_sum = diagonal_a + ((diagonal_b ^ {32{diagonal_subtract}}) | {29'd0, diagonal_round, 2'd0})
-                        + {31'd0, diagonal_subtract};
-  assign diagonal_write = (diagonal_operation == 4'd4 || diagonal_operation == 4'd5)
-                          && !(diagonal_target_second ? zero_second : zero_first);
-  assign diagonal_value = (diagonal_operation == 4'd4) ? saturate_27(31'($signed(diagonal_sum) >>> 3))
-                                                         : saturate_27(diagonal_sum[30:0]);
+  // The pair sum is kept plus one. It then supplies the rounding constant 4 of the upper entry
+  // (4 (S + 1) +- rho), and the lower entry is (S + 1) + ~upper = S - upper.
+  always_ff @(posedge clk) begin
+    diagonal_sum <= diagonal_a + (diagonal_b ^ {32{diagonal_invert}}) + {31'd0, diagonal_carry};
+    sum_target <= diagonal_target;
+    sum_target_second <= diagonal_target_second;
+    sum_target_zero <= diagonal_target_zero;
+  end
+
+  assign diagonal_write = (sum_operation == 3'd4 || sum_operation == 3'd5) && !sum_target_zero;
+  assign diagonal_write_target = sum_target;
+  assign diagonal_value = (sum_operation == 3'd4) ? saturate_27(31'($signed(diagonal_sum) >>> 3))
+                                                  : saturate_27(diagonal_sum[30:0]);
 
   always_ff @(posedge clk) begin
-    case (diagonal_operation)
-      4'd1: begin
-        if (diagonal_target_second) begin
+    case (sum_operation)
+      3'd1: begin
+        if (sum_target_second) begin
           total_second <= diagonal_sum[27:0];
         end else begin
           total_first <= diagonal_sum[27:0];
         end
       end
-      4'd2: begin
-        if (diagonal_target_second) begin
+      3'd2: begin
+        if (sum_target_second) begin
           spread_second <= diagonal_sum[27:0];
           positive_second <= ~diagonal_sum[31];
         end else begin
@@ -843,11 +935,11 @@ module ecf_solver (
           positive_first <= ~diagonal_sum[31];
         end
       end
-      4'd3: begin
-        if (diagonal_target_second && !positive_second) begin
+      3'd3: begin
+        if (sum_target_second && !positive_second) begin
           spread_second <= diagonal_sum[27:0];
         end
-        if (!diagonal_target_second && !positive_first) begin
+        if (!sum_target_second && !positive_first) begin
           spread_first <= diagonal_sum[27:0];
         end
       end
@@ -869,7 +961,7 @@ module ecf_solver (
       if (normalizing && normalize_count == 4'(6 + index / 2)) begin
         enable = 1'b1;
         next = (index % 2 == 0) ? normalized_a : normalized_b;
-      end else if (diagonal_write && diagonal_target == index) begin
+      end else if (diagonal_write && diagonal_write_target == index) begin
         enable = 1'b1;
       end
     end
@@ -1024,10 +1116,10 @@ module ecf_solver (
   // SELECTION
   // Ties go to the lower index, so a strict comparison keeps the earlier entry.
   always_ff @(posedge clk) begin
-    if (state == RUN && step == 4'(DRAIN_STEP) && slot == 6'd1) begin
+    if (state == RUN && step == 4'(DRAIN_STEP) && slot == 6'd4) begin
       select_first <= largest(diagonal[0], diagonal[1], diagonal[2], diagonal[3], 4'b1111);
     end
-    if (state == RUN && step == 4'(DRAIN_STEP) && slot == 6'd2) begin
+    if (state == RUN && step == 4'(DRAIN_STEP) && slot == 6'd5) begin
       select_second <= largest(diagonal[0], diagonal[1], diagonal[2], diagonal[3],
                                ~(4'd1 << select_first));
     end
@@ -1035,11 +1127,18 @@ module ecf_solver (
 
 
   // EIGENVECTOR OUTPUT
-  always_comb begin
+  // The element of the next beat is fetched one cycle ahead, so that the rounding has a cycle
+  // of its own.
+  always_ff @(posedge clk) begin
+    logic [3:0] next_count;
     logic [3:0] index;
-    index = {out_count[1:0], out_count[2] ? select_second : select_first};
-    out_word = {output_element(v_re[index]), output_element(v_im[index])};
+    next_count = (state == OUTPUT) ? (out_advance ? out_count + 4'd1 : out_count) : 4'd0;
+    index = {next_count[1:0], next_count[2] ? select_second : select_first};
+    fetch_re <= v_re[index];
+    fetch_im <= v_im[index];
   end
+
+  assign out_word = {output_element(fetch_re), output_element(fetch_im)};
 
   assign out_advance = state == OUTPUT && (!out_valid || eig_ready[band]);
   assign last_beat_taken = state == OUTPUT && out_valid && eig_ready[band] && out_count == 4'd8;

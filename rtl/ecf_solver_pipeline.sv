@@ -9,6 +9,7 @@ module ecf_solver_pipeline #(
   input  logic [29:0]         issue_x,        // saturated to 29 bits and pre-rotated
   input  logic [29:0]         issue_y,
   input  logic                issue_leader,
+  input  logic                issue_sign,     // sign of the pre-rotated y, first digit of a leader
   input  logic [1:0]          issue_code,
   input  logic [2:0]          issue_source_a,
   input  logic                issue_negate_a,
@@ -16,7 +17,6 @@ module ecf_solver_pipeline #(
   input  logic                issue_negate_b,
   input  logic [TAG_BITS-1:0] issue_tag,
   output logic [TAG_BITS-1:0] last_tag,       // tag entering the last stage
-  output logic                last_valid,
   input  logic [29:0]         last_constant_x,
   input  logic [29:0]         last_constant_y,
   output logic                result_valid,
@@ -32,8 +32,7 @@ module ecf_solver_pipeline #(
   logic                valid [0:STAGES];
   logic [29:0]         x [0:STAGES];
   logic [29:0]         y [0:STAGES];
-  logic                digit_u [0:STAGES];
-  logic                digit_v [0:STAGES];
+  logic [4:0]          control [0:STAGES];
   logic                leader [0:STAGES];
   logic [1:0]          code [0:STAGES];
   logic [2:0]          source_a [0:STAGES];
@@ -56,8 +55,8 @@ module ecf_solver_pipeline #(
 
   always_comb begin
     if (issue_leader) begin
-      digit_u_first = issue_y[29];
-      digit_v_first = issue_y[29];
+      digit_u_first = issue_sign;
+      digit_v_first = issue_sign;
     end else begin
       digit_u_first = code_first[issue_source_a] ^ issue_negate_a;
       digit_v_first = code_first[issue_source_b] ^ issue_negate_b;
@@ -75,8 +74,9 @@ module ecf_solver_pipeline #(
   always_ff @(posedge issue_gated_clk) begin
     x[0] <= issue_x;
     y[0] <= issue_y;
-    digit_u[0] <= digit_u_first;
-    digit_v[0] <= digit_v_first;
+    // stage 1 decode: rotate, negate x operand, negate y operand, diagonal operand, negate it
+    control[0] <= {digit_u_first == digit_v_first, (digit_u_first == digit_v_first) & digit_u_first,
+                   (digit_u_first == digit_v_first) & ~digit_u_first, 1'b1, digit_u_first == digit_v_first};
     leader[0] <= issue_leader;
     code[0] <= issue_code;
     source_a[0] <= issue_source_a;
@@ -121,8 +121,7 @@ module ecf_solver_pipeline #(
       .in_valid         (valid[index - 1]),
       .in_x             (x[index - 1]),
       .in_y             (y[index - 1]),
-      .in_digit_u       (digit_u[index - 1]),
-      .in_digit_v       (digit_v[index - 1]),
+      .in_control       (control[index - 1]),
       .in_leader        (leader[index - 1]),
       .in_code          (code[index - 1]),
       .in_source_a      (source_a[index - 1]),
@@ -139,8 +138,7 @@ module ecf_solver_pipeline #(
       .out_valid        (valid[index]),
       .out_x            (x[index]),
       .out_y            (y[index]),
-      .out_digit_u      (digit_u[index]),
-      .out_digit_v      (digit_v[index]),
+      .out_control      (control[index]),
       .out_leader       (leader[index]),
       .out_code         (code[index]),
       .out_source_a     (source_a[index]),
@@ -157,7 +155,7 @@ module ecf_solver_pipeline #(
   for (genvar which = 0; which < 4; which++) begin : g_code
     always_ff @(posedge clk) begin
       if (issue_valid && issue_leader && issue_code == which) begin
-        code_bits[which][1] <= ~issue_y[29];
+        code_bits[which][1] <= ~issue_sign;
       end
     end
 
@@ -172,7 +170,6 @@ module ecf_solver_pipeline #(
 
   // RESULT
   assign last_tag = tag[STAGES - 1];
-  assign last_valid = valid[STAGES - 1];
   assign result_valid = valid[STAGES];
   assign result_x = x[STAGES];
   assign result_y = y[STAGES];

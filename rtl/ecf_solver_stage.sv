@@ -9,8 +9,7 @@ module ecf_solver_stage #(
   input  logic                in_valid,
   input  logic [29:0]         in_x,
   input  logic [29:0]         in_y,
-  input  logic                in_digit_u,     // 1 for +1
-  input  logic                in_digit_v,
+  input  logic [4:0]          in_control,     // decoded digit pair of this stage
   input  logic                in_leader,
   input  logic [1:0]          in_code,        // code a leader records
   input  logic [2:0]          in_source_a,
@@ -27,8 +26,7 @@ module ecf_solver_stage #(
   output logic                out_valid,
   output logic [29:0]         out_x,
   output logic [29:0]         out_y,
-  output logic                out_digit_u,
-  output logic                out_digit_v,
+  output logic [4:0]          out_control,    // decoded digit pair of the next stage
   output logic                out_leader,
   output logic [1:0]          out_code,
   output logic [2:0]          out_source_a,
@@ -62,64 +60,92 @@ module ecf_solver_stage #(
   logic        digit_v_next;
   logic        gated_clk;
 
-  // DIGIT DECODE
-  assign rotate = in_digit_u == in_digit_v;
-  assign rotation_negate_x = in_digit_u;
-  assign rotation_negate_y = ~in_digit_u;
-
-  // Stages 1 to 5 keep the exact double rotation, 6 to 11 the unit-gain form, and 12 to 16
-  // carry one factor of the gain compensation each.
-  always_comb begin
-    if (INDEX <= 5) begin
-      diagonal_use = 1'b1;
-      diagonal_negate = rotate;
-    end else if (INDEX <= 11) begin
-      diagonal_use = rotate;
-      diagonal_negate = 1'b1;
-    end else begin
-      diagonal_use = 1'b1;
-      diagonal_negate = INDEX != 12;
+  // Controls of stage index for digits u, v: rotate, negate the x rotation operand, negate the y
+  // rotation operand, use the diagonal operand, negate it. Stages 1 to 5 keep the exact double
+  // rotation, 6 to 11 the unit-gain form, and 12 to 16 carry one gain compensation factor each.
+  function automatic logic [4:0] controls_of(input int index, input logic u, input logic v);
+    logic rotation;
+    rotation = u == v;
+    if (index <= 5) begin
+      return {rotation, rotation & u, rotation & ~u, 1'b1, rotation};
+    end else if (index <= 11) begin
+      return {rotation, rotation & u, rotation & ~u, rotation, rotation};
     end
-  end
+    return {rotation, rotation & u, rotation & ~u, 1'b1, index != 12};
+  endfunction
+
+  // DIGIT CONTROLS
+  // The digit pair arrives decoded (see ecf_solver_pipeline), so that no decode sits in front of
+  // the wide operand gates.
+  assign rotate = in_control[4];
+  assign rotation_negate_x = in_control[3];
+  assign rotation_negate_y = in_control[2];
+  assign diagonal_use = in_control[1];
+  assign diagonal_negate = in_control[0];
 
   // OPERANDS
   assign y_shifted = $signed(in_y) >>> ROTATION_SHIFT;
   assign x_shifted = $signed(in_x) >>> ROTATION_SHIFT;
   assign x_diagonal_shifted = $signed(in_x) >>> DIAGONAL_SHIFT;
   assign y_diagonal_shifted = $signed(in_y) >>> DIAGONAL_SHIFT;
-  assign x_rotation = rotate ? (y_shifted ^ {30{rotation_negate_x}}) : 30'd0;
-  assign y_rotation = rotate ? (x_shifted ^ {30{rotation_negate_y}}) : 30'd0;
-  assign x_diagonal = diagonal_use ? (x_diagonal_shifted ^ {30{diagonal_negate}}) : 30'd0;
-  assign y_diagonal = diagonal_use ? (y_diagonal_shifted ^ {30{diagonal_negate}}) : 30'd0;
+  assign x_rotation = (y_shifted & {30{rotate}}) ^ {30{rotation_negate_x}};
+  assign y_rotation = (x_shifted & {30{rotate}}) ^ {30{rotation_negate_y}};
+  assign x_diagonal = (x_diagonal_shifted & {30{diagonal_use}}) ^ {30{diagonal_negate}};
+  assign y_diagonal = (y_diagonal_shifted & {30{diagonal_use}}) ^ {30{diagonal_negate}};
 
   // SUM
-  // The operands are compressed to two words before the one carry-propagate adder. The carry-ins
-  // that complete the two negations fill the free lowest bits of the carry words.
-  assign x_next = sum_of(in_x, x_rotation, x_diagonal, constant_x, rotate & rotation_negate_x,
-                         diagonal_use & diagonal_negate);
-  assign y_next = sum_of(in_y, y_rotation, y_diagonal, constant_y, rotate & rotation_negate_y,
-                         diagonal_use & diagonal_negate);
+  // The operands are compressed to two words in front of the one carry-propagate adder. The
+  // carry-ins that complete the negations fill the free lowest bits of the carry words.
+  logic [29:0] x_partial;
+  logic [29:0] x_carries;
+  logic [29:0] y_partial;
+  logic [29:0] y_carries;
+  logic        x_carry_in;
+  logic        y_carry_in;
 
-  function automatic logic [29:0] sum_of(input logic [29:0] first, input logic [29:0] second,
-                                         input logic [29:0] third, input logic [29:0] fourth,
-                                         input logic carry_a, input logic carry_b);
+  always_comb begin
+    {x_partial, x_carries, x_carry_in} = compress(in_x, x_rotation, x_diagonal, constant_x,
+                                                  rotation_negate_x, diagonal_negate);
+    {y_partial, y_carries, y_carry_in} = compress(in_y, y_rotation, y_diagonal, constant_y,
+                                                  rotation_negate_y, diagonal_negate);
+  end
+
+  function automatic logic [60:0] compress(input logic [29:0] first, input logic [29:0] second,
+                                           input logic [29:0] third, input logic [29:0] fourth,
+                                           input logic carry_a, input logic carry_b);
     logic [29:0] partial;
     logic [29:0] carries;
     logic [29:0] partial_last;
     logic [29:0] carries_last;
-    logic [30:0] total;
     partial = first ^ second ^ third;
-    carries = {(first[28:0] & second[28:0]) | (first[28:0] & third[28:0]) | (second[28:0] & third[28:0]), carry_a};
+    carries = {(first[28:0] & second[28:0]) | (first[28:0] & third[28:0]) | (second[28:0] & third[28:0]),
+               carry_a};
     if (INDEX == 16) begin
       partial_last = partial ^ carries ^ fourth;
       carries_last = {(partial[28:0] & carries[28:0]) | (partial[28:0] & fourth[28:0])
                       | (carries[28:0] & fourth[28:0]), carry_b};
-      total = {partial_last, 1'b0} + {carries_last, 1'b0};
-    end else begin
-      total = {partial, 1'b1} + {carries, carry_b};
+      return {partial_last, carries_last, 1'b0};
     end
-    return total[30:1];
+    return {partial, carries, carry_b};
   endfunction
+
+  ecf_solver_adder #(
+    .WIDTH (30)
+  ) u_x_adder (
+    .a        (x_partial),
+    .b        (x_carries),
+    .carry_in (x_carry_in),
+    .sum      (x_next)
+  );
+
+  ecf_solver_adder #(
+    .WIDTH (30)
+  ) u_y_adder (
+    .a        (y_partial),
+    .b        (y_carries),
+    .carry_in (y_carry_in),
+    .sum      (y_next)
+  );
 
   // NEXT DIGITS
   // A leader turns against the sign of y, which is the next digit of both its streams.
@@ -149,8 +175,7 @@ module ecf_solver_stage #(
   always_ff @(posedge gated_clk) begin
     out_x <= x_next;
     out_y <= y_next;
-    out_digit_u <= digit_u_next;
-    out_digit_v <= digit_v_next;
+    out_control <= controls_of(INDEX + 1, digit_u_next, digit_v_next);
     out_leader <= in_leader;
     out_code <= in_code;
     out_source_a <= in_source_a;

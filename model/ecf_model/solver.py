@@ -1,5 +1,3 @@
-"""Bit-exact model of the eigen solver (ecf_solver), in plain Python integers."""
-
 # WORD FORMATS
 WORD_BITS = 30          # CORDIC datapath word
 INPUT_BITS = 29         # every CORDIC input is saturated to this width
@@ -13,7 +11,7 @@ ITERATIONS = 16
 # Gain compensation added at the last five stages (stage: (sign, shift)).
 COMPENSATION = {12: (+1, 16), 13: (-1, 12), 14: (-1, 11), 15: (-1, 6), 16: (-1, 2)}
 
-# Digits of the zero code: a rotation by about -1.5e-5 rad (see doc/solver.rst).
+# Digits of the zero code, a rotation by about -1.5e-5 rad.
 ZERO_CODE = (1, -1, -1, -1, -1, -1, 1, 1, 1, 1, 1, -1, 1, -1, 1, -1)
 
 # Step types of the parallel cyclic order: rotation pairs, then the cross block

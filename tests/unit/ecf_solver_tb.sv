@@ -29,6 +29,7 @@ module ecf_solver_tb;
   int          received [0:3];
   int          served_order [$];
   int          longest = 0;
+  int          shortest = 1 << 30;
   longint      round_first_beat;
   longint      round_last_eig;
   int          worst_round = 0;
@@ -136,6 +137,9 @@ module ecf_solver_tb;
             if (time_taken > longest) begin
               longest = time_taken;
             end
+            if (time_taken < shortest) begin
+              shortest = time_taken;
+            end
             if (time_taken > LIMIT) begin
               errors++;
               $display("band %0d case %0d: solve took %0d cycles", band, band_case[band], time_taken);
@@ -225,8 +229,8 @@ module ecf_solver_tb;
       errors++;
       $display("solve_max %0d, longest measured %0d", solve_max, longest);
     end
-    $display("- %0d solves checked, longest %0d cycles, four solves from one cycle in %0d cycles",
-             checked, longest, worst_round);
+    $display("- %0d solves checked, %0d to %0d cycles, four solves from one cycle in %0d cycles",
+             checked, shortest, longest, worst_round);
     if (errors == 0 && checked >= cases) begin
       $display("UNIT PASS");
     end else begin

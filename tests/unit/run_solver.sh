@@ -74,7 +74,7 @@ PY
 flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style"
 verilator $flags --Mdir $out/obj --top-module ecf_solver_tb tests/unit/ecf_solver_tb.sv \
   rtl/ecf_solver.sv rtl/ecf_solver_intake.sv rtl/ecf_solver_pipeline.sv rtl/ecf_solver_stage.sv \
-  rtl/ecf_solver_shift.sv rtl/ecf_clock_gate.sv $out/models/sg13g2_slgcp_1.v > $out/build.log 2>&1
+  rtl/ecf_solver_shift.sv rtl/ecf_solver_adder.sv rtl/ecf_clock_gate.sv $out/models/sg13g2_slgcp_1.v > $out/build.log 2>&1
 
 # RUNS
 status=0
