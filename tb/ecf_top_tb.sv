@@ -183,7 +183,7 @@ module ecf_top_tb;
   logic [15:0] fb_div;
   logic [15:0] post_div;
 
-  // SMALL HELPERS
+  // WAITING
   task automatic wait_ref(input int cycles);
     repeat (cycles) @(posedge ref_clk);
   endtask
@@ -432,7 +432,7 @@ module ecf_top_tb;
     note($sformatf("%s: core_clk_out period %0.4f ns", what, core_period));
   endtask
 
-  // REGISTER HELPERS
+  // REGISTER ACCESS
   task automatic read_value(input int node, input logic [7:0] address, output logic [15:0] value);
     logic ack;
     u_ring.read_register(node, address, value, ack);
@@ -509,6 +509,21 @@ module ecf_top_tb;
     check_counters(name, gap == 0 && ready >= 100);
   endtask
 
+  // The lanes run in step, so the windows of all four bands close in the same cycle and the solver serves them in
+  // band order. Each band then waits longer than the one before it.
+  task automatic check_solver_order(input string what);
+    logic [15:0] value;
+    int          previous;
+    previous = -1;
+    for (int band = 0; band < LANES; band++) begin
+      read_value(band + 1, BAND_EIG_WAIT_MAX, value);
+      if (int'(value) <= previous)
+        fail($sformatf("%s: band %0d EIG_WAIT_MAX %0d is not above band %0d's %0d, so the solver did not serve the bands in order",
+                       what, band, value, band - 1, previous));
+      previous = value;
+    end
+  endtask
+
   // PIXEL RATE
   // The origin is the last pixel of the first window in lane 0, and every pixel that any lane accepts after it
   // counts, up to the last one.
@@ -551,6 +566,7 @@ module ecf_top_tb;
     check_core_clock("workload");
     finish_traffic("workload", 1.0);
     check_counters("workload", 1'b1);
+    check_solver_order("workload");
     report_rate();
     $display("FIGURE solve_max_cycles %0d", last_solve_max);
     $display("FIGURE eig_wait_max_cycles %0d", last_wait_max);
@@ -812,8 +828,8 @@ module ecf_top_tb;
   task automatic check_first_read(input int tag, input string what, input bit may_be_lost, input int node,
                                   input logic [7:0] address, input logic [15:0] expected);
     packet_t response;
-    bit             found;
-    longint         start;
+    bit      found;
+    longint  start;
     u_ring.collect(tag, 4, found, response, start);
     if (found && response.count == 4) begin
       if (response.beat[1] != address || !response.beat[0][6] || {response.beat[2], response.beat[3]} != expected)
@@ -910,12 +926,12 @@ module ecf_top_tb;
       fail($sformatf("resets: STATUS %04x at the end, expected %04x", value, top_status(1'b1, 1'b1)));
   endtask
 
-  // Clears PLL_CTRL.RESET with a read of STATUS right behind it, so that the read meets the first cycle after.
+  // Clears PLL_CTRL.RESET with a read of PLL_CTRL right behind it, so that the read meets the first cycle after.
   task automatic pll_release_and_read();
     logic [7:0]     beats [4];
     int             write_tag;
     int             read_tag;
-    packet_t response;
+    packet_t        response;
     bit             found;
     longint         start;
     beats[0] = u_ring.header(1'b1, 1'b0, 3'b000, 3'd0);
@@ -1096,7 +1112,6 @@ module ecf_top_tb;
   typedef struct {
     logic [7:0]  address;
     logic [15:0] mask;
-    bit          divider;
   } writable_t;
 
   function automatic logic [15:0] register_value(input int node, input logic [7:0] address);
@@ -1135,7 +1150,7 @@ module ecf_top_tb;
     logic [7:0]     beats [4];
     int             tags [$];
     int             tag;
-    packet_t response;
+    packet_t        response;
     bit             found;
     longint         start;
     foreach (requests[i]) begin
@@ -1238,9 +1253,9 @@ module ecf_top_tb;
     request_t    requests [$];
     logic [15:0] value;
 
-    band_writable[0] = '{BAND_LINES, LINES_MASK, 1'b0};
-    band_writable[1] = '{BAND_RANK, RANK_MASK, 1'b0};
-    band_writable[2] = '{BAND_FLOW_SHIFT, FLOW_SHIFT_MASK, 1'b0};
+    band_writable[0] = '{BAND_LINES, LINES_MASK};
+    band_writable[1] = '{BAND_RANK, RANK_MASK};
+    band_writable[2] = '{BAND_FLOW_SHIFT, FLOW_SHIFT_MASK};
 
     // reset values with the core held in reset, then running
     power_up(1'b0);
