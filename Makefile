@@ -1,0 +1,211 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+export FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+THREADS := 8
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+YOSYS := yosys
+RUN := flow/bin/run
+STAMP := flow/bin/stamp
+CHECK_LOG := flow/bin/check_log
+
+SLOW_CELLS := $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW := $(KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+LIB_TCL := flow/lib/kit.tcl flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/checks.tcl
+
+# SRAM TIMING VIEWS
+# The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the pF,
+# which stops the resizer (RSZ-0169). The flow reads a copy under build/ with 0.064 pF, the last
+# load of the pin's own tables.
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_CORNERS := slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
+SRAM_VIEWS := $(foreach master,$(SRAM_MASTERS),$(foreach corner,$(SRAM_CORNERS),build/kit/$(master)_$(corner).lib))
+
+build/kit/%.lib: $(KIT)/lib/%.lib
+	@mkdir -p $(@D)
+	@sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@.tmp
+	@grep -q 'max_capacitance : 0.064' $@.tmp
+	@mv $@.tmp $@
+
+# SOURCES
+RTL := $(sort $(wildcard rtl/*.sv))
+TOP_ONLY_RTL := rtl/ecf_top.sv rtl/ecf_pll.sv rtl/ecf_clock_mux.sv $(wildcard rtl/ecf_solver*.sv rtl/ecf_top_*.sv)
+BAND_RTL ?= $(filter-out $(TOP_ONLY_RTL),$(RTL))
+BAND_SDC ?= sdc/ecf_band.sdc
+
+# SETTINGS
+# Synthesis and floorplan settings that runs compare; a run with VARIANT set builds under build/flow.
+ABC_SCRIPT ?= area
+ADDER ?= han-carlson
+REMOVE_BUFFERS ?= 1
+VARIANT ?=
+
+# ECF_BAND
+BAND := $(if $(VARIANT),build/flow/variants/$(VARIANT),build/ecf_band)
+BAND_SETUP := flow/ecf_band/setup.tcl
+BAND_ENV := BLOCK=ecf_band BUILD_DIR=$(BAND) SDC=$(BAND_SDC) REMOVE_BUFFERS=$(REMOVE_BUFFERS)
+BAND_INPUTS := $(LIB_TCL) $(SRAM_VIEWS) $(BAND_SETUP) $(BAND_SDC)
+
+# Cycles per pixel stays at the RTL's default unless CYCLES_PER_PIXEL is given.
+CYCLES_PER_PIXEL ?=
+BAND_PARAMS := $(if $(CYCLES_PER_PIXEL),CYCLES_PER_PIXEL=$(CYCLES_PER_PIXEL))
+SYNTH_ENV = TOP=ecf_band RTL_FILES="$(BAND_RTL)" BLACKBOXES="" SLOW_LIBS="$(SLOW_CELLS) $(SRAM_SLOW)" \
+  PERIOD_PS=8695 ABC_SCRIPT=$(ABC_SCRIPT) ADDER=$(ADDER)
+
+.PHONY: all band band-synth band-floorplan band-place band-cts band-abstract ci ci-band-gpl synth-trial clean-band FORCE
+all: band
+
+band: $(BAND)/3_place.odb
+band-synth: $(BAND)/1_synth.v
+band-floorplan: $(BAND)/2_floorplan.odb
+band-place: $(BAND)/3_place.odb
+band-cts: $(BAND)/4_cts.odb
+
+# Continuous integration: the band from its RTL through global placement. The stage fails on an
+# unconstrained endpoint, an illegal macro or an unconnected supply, and check_log on a
+# constraint that matches nothing.
+ci-band-gpl: $(BAND)/3_1_place_gpl.odb
+
+ci: ci-band-gpl
+
+$(BAND)/1_synth.sha: FORCE
+	@$(STAMP) $@ $(BAND_RTL) flow/yosys/synth.tcl -- "$(SYNTH_ENV) PARAMS=$(BAND_PARAMS)"
+
+$(BAND)/1_synth.v: $(BAND)/1_synth.sha
+	@mkdir -p $(BAND)/synth $(BAND)/reports
+	@$(RUN) $(BAND)/logs/1_synth.log env $(SYNTH_ENV) PARAMS="$(BAND_PARAMS)" WORK=$(BAND)/synth \
+	  OUT=$@.tmp $(YOSYS) -c flow/yosys/synth.tcl
+	@flow/bin/cell_count $(BAND)/synth/synth_stat.json ecf_band > $(BAND)/reports/1_synth.cells.txt
+	@mv $@.tmp $@
+
+$(BAND)/2_floorplan.sha: $(BAND)/1_synth.v $(SRAM_VIEWS) FORCE
+	@$(STAMP) $@ $< $(BAND_INPUTS) flow/lib/floorplan.tcl flow/ecf_band/floorplan.tcl \
+	  -- "$(BAND_ENV)"
+
+$(BAND)/2_floorplan.odb: $(BAND)/2_floorplan.sha
+	@$(RUN) $(BAND)/logs/2_floorplan.log env $(BAND_ENV) $(OPENROAD) flow/lib/floorplan.tcl
+	@$(CHECK_LOG) $(BAND)/logs/2_floorplan.log
+
+$(BAND)/3_1_place_gpl.sha: $(BAND)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(BAND_INPUTS) flow/lib/place_gpl.tcl
+
+$(BAND)/3_1_place_gpl.odb: $(BAND)/3_1_place_gpl.sha
+	@$(RUN) $(BAND)/logs/3_1_place_gpl.log env $(BAND_ENV) $(OPENROAD) flow/lib/place_gpl.tcl
+	@$(CHECK_LOG) $(BAND)/logs/3_1_place_gpl.log
+
+$(BAND)/3_place.sha: $(BAND)/3_1_place_gpl.odb FORCE
+	@$(STAMP) $@ $< $(BAND_INPUTS) flow/lib/place.tcl
+
+$(BAND)/3_place.odb: $(BAND)/3_place.sha
+	@$(RUN) $(BAND)/logs/3_place.log env $(BAND_ENV) $(OPENROAD) flow/lib/place.tcl
+	@$(CHECK_LOG) $(BAND)/logs/3_place.log
+
+$(BAND)/4_cts.sha: $(BAND)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(BAND_INPUTS) flow/lib/cts.tcl flow/ecf_band/clock.tcl
+
+$(BAND)/4_cts.odb: $(BAND)/4_cts.sha
+	@$(RUN) $(BAND)/logs/4_cts.log env $(BAND_ENV) $(OPENROAD) flow/lib/cts.tcl
+	@$(CHECK_LOG) $(BAND)/logs/4_cts.log
+
+# BAND ABSTRACT
+# The top reads the placed band as a LEF and one Liberty view a corner, each written in a session of its own.
+BAND_ABSTRACT_SOURCE := 3_place
+BAND_VIEWS := $(foreach corner,slow fast typ,$(BAND)/abstract/ecf_band_$(corner).lib)
+
+band-abstract: $(BAND_VIEWS)
+
+$(BAND)/abstract/views.sha: $(BAND)/$(BAND_ABSTRACT_SOURCE).odb FORCE
+	@$(STAMP) $@ $< $(BAND_INPUTS) flow/lib/abstract.tcl
+
+$(BAND)/abstract/ecf_band_%.lib: $(BAND)/abstract/views.sha
+	@$(RUN) $(BAND)/logs/abstract_$*.log env $(BAND_ENV) CORNER=$* SOURCE_STAGE=$(BAND_ABSTRACT_SOURCE) \
+	  $(OPENROAD) flow/lib/abstract.tcl
+	@$(CHECK_LOG) $(BAND)/logs/abstract_$*.log
+
+$(BAND)/abstract/ecf_band.lef: $(BAND)/abstract/ecf_band_slow.lib
+
+# ECF_TOP
+# The top reads the bands as their abstract and the PLL as its views.
+TOP := build/ecf_top
+TOP_RTL ?= $(RTL)
+TOP_SDC ?= sdc/ecf_top.sdc
+TOP_SETUP := flow/ecf_top/setup.tcl
+TOP_ENV := BLOCK=ecf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) REMOVE_BUFFERS=$(REMOVE_BUFFERS)
+TOP_VIEWS := $(BAND)/abstract/ecf_band.lef $(BAND_VIEWS) $(wildcard views/ecf_pll/*.lef views/ecf_pll/*.lib)
+TOP_INPUTS := $(LIB_TCL) $(TOP_VIEWS) $(TOP_SETUP) $(TOP_SDC)
+TOP_SYNTH_ENV = TOP=ecf_top RTL_FILES="$(TOP_RTL)" BLACKBOXES="ecf_band ecf_pll" SLOW_LIBS="$(SLOW_CELLS) $(SRAM_SLOW)" \
+  PERIOD_PS=8695 ABC_SCRIPT=$(ABC_SCRIPT) ADDER=$(ADDER)
+
+.PHONY: top top-synth top-floorplan top-place top-cts clean-top
+top: $(TOP)/3_place.odb
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+
+$(TOP)/1_synth.sha: FORCE
+	@$(STAMP) $@ $(TOP_RTL) flow/yosys/synth.tcl -- "$(TOP_SYNTH_ENV)"
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.sha
+	@mkdir -p $(TOP)/synth $(TOP)/reports
+	@$(RUN) $(TOP)/logs/1_synth.log env $(TOP_SYNTH_ENV) PARAMS="" WORK=$(TOP)/synth OUT=$@.tmp \
+	  $(YOSYS) -c flow/yosys/synth.tcl
+	@flow/bin/cell_count $(TOP)/synth/synth_stat.json ecf_top > $(TOP)/reports/1_synth.cells.txt
+	@mv $@.tmp $@
+
+$(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(TOP_VIEWS) FORCE
+	@$(STAMP) $@ $< $(TOP_INPUTS) flow/lib/floorplan.tcl flow/ecf_top/floorplan.tcl \
+	  -- "$(TOP_ENV)"
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
+	@$(RUN) $(TOP)/logs/2_floorplan.log env $(TOP_ENV) $(OPENROAD) flow/lib/floorplan.tcl
+	@$(CHECK_LOG) $(TOP)/logs/2_floorplan.log
+
+$(TOP)/3_1_place_gpl.sha: $(TOP)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< $(TOP_INPUTS) flow/lib/place_gpl.tcl
+
+$(TOP)/3_1_place_gpl.odb: $(TOP)/3_1_place_gpl.sha
+	@$(RUN) $(TOP)/logs/3_1_place_gpl.log env $(TOP_ENV) $(OPENROAD) flow/lib/place_gpl.tcl
+	@$(CHECK_LOG) $(TOP)/logs/3_1_place_gpl.log
+
+$(TOP)/3_place.sha: $(TOP)/3_1_place_gpl.odb FORCE
+	@$(STAMP) $@ $< $(TOP_INPUTS) flow/lib/place.tcl
+
+$(TOP)/3_place.odb: $(TOP)/3_place.sha
+	@$(RUN) $(TOP)/logs/3_place.log env $(TOP_ENV) $(OPENROAD) flow/lib/place.tcl
+	@$(CHECK_LOG) $(TOP)/logs/3_place.log
+
+$(TOP)/4_cts.sha: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP_INPUTS) flow/lib/cts.tcl flow/ecf_top/clock.tcl
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sha
+	@$(RUN) $(TOP)/logs/4_cts.log env $(TOP_ENV) $(OPENROAD) flow/lib/cts.tcl
+	@$(CHECK_LOG) $(TOP)/logs/4_cts.log
+
+# TRIAL SYNTHESIS
+TRIAL_CPP := 8 9 10
+TRIAL := $(BAND)/trial
+synth-trial: $(foreach cpp,$(TRIAL_CPP),$(TRIAL)/cpp$(cpp)/cells.txt)
+	@for cpp in $(TRIAL_CPP); do echo "== CYCLES_PER_PIXEL $$cpp"; cat $(TRIAL)/cpp$$cpp/cells.txt; done
+
+$(TRIAL)/cpp%/synth.sha: FORCE
+	@$(STAMP) $@ $(BAND_RTL) flow/yosys/synth.tcl -- "$(SYNTH_ENV) PARAMS=CYCLES_PER_PIXEL=$*"
+
+$(TRIAL)/cpp%/cells.txt: $(TRIAL)/cpp%/synth.sha
+	@$(RUN) $(@D)/synth.log env $(SYNTH_ENV) PARAMS="CYCLES_PER_PIXEL=$*" WORK=$(@D) OUT=$(@D)/1_synth.v \
+	  $(YOSYS) -c flow/yosys/synth.tcl
+	@flow/bin/cell_count $(@D)/synth_stat.json ecf_band > $@
+
+clean-band:
+	rm -rf $(BAND)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

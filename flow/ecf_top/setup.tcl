@@ -1,0 +1,31 @@
+set top ecf_top
+set sram_masters {}
+set band_views build/ecf_band/abstract
+set block_lefs [list $band_views/ecf_band.lef views/ecf_pll/ecf_pll.lef]
+set sdc_files [list $::env(SDC)]
+set supply_nets {VDD VSS VDDA}
+
+proc block_libs {corner} {
+  return [list $::band_views/ecf_band_$corner.lib views/ecf_pll/ecf_pll_$corner.lib]
+}
+
+# FLOORPLAN
+set top_column_width 384.0
+set band_channel 20.0
+set east_strip 30.0
+set band_halo 10.0
+set pll_halo 20.0
+set macro_halo $band_halo
+set remove_synthesis_buffers $::env(REMOVE_BUFFERS)
+
+# PLACEMENT
+set clock_cells {u_clk_mux/u_mux}
+# The top's constraints still leave the bands' reset pins, core_clk_out and the PLL's LOCK
+# synchronizer without a check. The stages list them and go on, the band's stages stop.
+set unconstrained_fatal 0
+set place_density 0.60
+set sync_first_stage "*sync_stage1*"
+
+proc stitch_scan {} {
+  return [stitch_top_scan ref_clk core_clk]
+}

@@ -1,0 +1,220 @@
+set block $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+source flow/lib/kit.tcl
+source flow/$block/setup.tcl
+
+set_thread_count 8
+
+# VIEWS
+proc read_physical_views {} {
+  read_lef $::kit_tech_lef
+  read_lef $::kit_cell_lef
+  foreach master $::sram_masters {
+    read_lef [kit_macro_lef $master]
+  }
+  foreach lef $::block_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_timing_views {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::kit_cell_lib($corner)
+    foreach master $::sram_masters {
+      read_liberty -corner $corner [kit_macro_lib $master $corner]
+    }
+    foreach lib [block_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {} {
+  foreach sdc $::sdc_files {
+    read_sdc $sdc
+  }
+  source $::kit_dir/setRC.tcl
+}
+
+# STAGE DATABASES
+proc load_stage {stage corners} {
+  read_timing_views $corners
+  read_db $::build_dir/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_verilog $::build_dir/$stage.v
+}
+
+# TIE CELLS
+# Every flop without a reset has its RESET_B tied high, and repair_tie_fanout gives each load a tie
+# cell of 7.3 um2. Once placed, neighbouring ties of one kind share a cell, up to the fanout limit.
+proc merge_ties {bin_um max_fanout} {
+  set block [ord::get_db_block]
+  set bin [expr {round($bin_um * [$block getDbUnitsPerMicron])}]
+  set bins {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend bins [list $master [expr {$x / $bin}] [expr {$y / $bin}]] $inst
+  }
+  set removed 0
+  dict for {key ties} $bins {
+    set pin [expr {[lindex $key 0] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    set keeper_net ""
+    foreach tie $ties {
+      set net [[$tie findITerm $pin] getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads [lsearch -all -inline -not [$net getITerms] [$tie findITerm $pin]]
+      if {$keeper_net eq "" || $keeper_loads + [llength $loads] > $max_fanout} {
+        set keeper_net $net
+        set keeper_loads [llength $loads]
+        continue
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $keeper_net
+      }
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr keeper_loads [llength $loads]
+      incr removed
+    }
+  }
+  puts "ties: $removed tie cells merged into neighbours"
+}
+
+# REPAIR CHAINS
+# repair_timing can string dozens of rebuffer cells in series on a side path and then fail on it.
+# Runs of four or more such buffers that drive one another are taken out again after a repair pass.
+# Shorter runs stay, since those were seen to help.
+proc remove_rebuffer_chains {} {
+  set previous {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match "*rebuffer*" [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match "*rebuffer*" [[$iterm getInst] getName]]} {
+        dict set previous [$inst getName] [[$iterm getInst] getName]
+      }
+    }
+  }
+  set runs {}
+  dict for {name before} $previous {
+    set head $before
+    while {[dict exists $previous $head]} {
+      set head [dict get $previous $head]
+    }
+    dict lappend runs $head $name
+  }
+  set chained {}
+  dict for {head members} $runs {
+    if {[llength $members] + 1 >= 4} {
+      lappend chained $head {*}$members
+    }
+  }
+  puts "repair: [llength $chained] rebuffer cells in runs of four or more removed"
+  # remove_buffers with no argument would strip every buffer.
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+}
+
+proc group_slack {group} {
+  set paths [find_timing_paths -path_group [list $group] -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e9}]
+}
+
+# FIGURES
+proc union_area {rects} {
+  set xs {}
+  set ys {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        if {$xa >= $x0 && $xb <= $x1 && $ya >= $y0 && $yb <= $y1} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Utilization as the project defines it: standard-cell area without fill and decap, over the core
+# area that the macros and their halos leave free. The tool's figure counts macros over the whole core.
+proc report_utilization {halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set cx0 [expr {[$core xMin] / double($dbu)}]
+  set cy0 [expr {[$core yMin] / double($dbu)}]
+  set cx1 [expr {[$core xMax] / double($dbu)}]
+  set cy1 [expr {[$core yMax] / double($dbu)}]
+  set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
+  set cell_area 0.0
+  set macro_area 0.0
+  set cells 0
+  set blocked {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      set box [$inst getBBox]
+      lappend blocked [list \
+        [expr {max($cx0, [$box xMin] / double($dbu) - $halo)}] \
+        [expr {max($cy0, [$box yMin] / double($dbu) - $halo)}] \
+        [expr {min($cx1, [$box xMax] / double($dbu) + $halo)}] \
+        [expr {min($cy1, [$box yMax] / double($dbu) + $halo)}]]
+    } elseif {![string match "sg13g2_fill_*" [$master getName]] && ![string match "sg13g2_decap_*" [$master getName]]} {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set free_area [expr {$core_area - [union_area $blocked]}]
+  set util [expr {100.0 * $cell_area / $free_area}]
+  set tool_util [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  puts [format "core %.2f x %.2f um, core area %.0f um2, free of macros and halos %.0f um2" \
+    [expr {$cx1 - $cx0}] [expr {$cy1 - $cy0}] $core_area $free_area]
+  puts [format "standard cells %d, area %.0f um2, utilization %.1f%% (tool, with macros over the core: %.1f%%)" \
+    $cells $cell_area $util $tool_util]
+  return [list cells $cells cell_area $cell_area util $util tool_util $tool_util]
+}
+
+proc write_metrics {stage figures} {
+  set file [open $::report_dir/$stage.metrics w]
+  dict for {key value} $figures {
+    puts $file "$key $value"
+  }
+  close $file
+}
