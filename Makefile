@@ -58,7 +58,7 @@ BAND_PARAMS := $(if $(CYCLES_PER_PIXEL),CYCLES_PER_PIXEL=$(CYCLES_PER_PIXEL))
 SYNTH_ENV = TOP=ecf_band RTL_FILES="$(BAND_RTL)" BLACKBOXES="" SLOW_LIBS="$(SLOW_CELLS) $(SRAM_SLOW)" \
   PERIOD_PS=8695 ABC_SCRIPT=$(ABC_SCRIPT) ADDER=$(ADDER)
 
-.PHONY: all band band-synth band-floorplan band-place band-cts band-abstract ci ci-band-gpl synth-trial clean-band FORCE
+.PHONY: all band band-synth band-floorplan band-place band-cts band-abstract ci ci-band-gpl ci-model ci-early ci-targets synth-trial clean-band FORCE
 all: band
 
 band: $(BAND)/3_place.odb
@@ -72,7 +72,24 @@ band-cts: $(BAND)/4_cts.odb
 # constraint that matches nothing.
 ci-band-gpl: $(BAND)/3_1_place_gpl.odb
 
-ci: ci-band-gpl
+# The whole CI set. The function runs and the band's flow go side by side.
+CI_OUT := build/ci
+CI_JOBS := 6
+
+ci: ci-model ci-function-ecf_band ci-function-ecf_top ci-early ci-targets
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/tests
+
+ci-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*
+
+ci-early: ci-band-gpl top-synth
+	signoff run signoff/ecf_band.toml --early $(BAND)/3_1_place_gpl.odb --out $(CI_OUT)/ecf_band.early
+	signoff run signoff/ecf_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/ecf_top.early
+
+ci-targets: ci-band-gpl
+	openroad -python -no_init -exit scripts/check_targets.py $(BAND)/3_1_place_gpl.odb --stage placed
 
 $(BAND)/1_synth.sha: FORCE
 	@$(STAMP) $@ $(BAND_RTL) flow/yosys/synth.tcl -- "$(SYNTH_ENV) PARAMS=$(BAND_PARAMS)"

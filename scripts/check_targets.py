@@ -278,12 +278,16 @@ def flow_setting(name):
 
 
 def flow_layer_setting():
-    """The highest signal layer that the flow's set_routing_layers gives, with its file; None where it gives none."""
+    """The highest signal layer that the flow gives set_routing_layers, directly or through the block's
+    signal_layers setting, with its file; empty where it gives none."""
     found = []
+    patterns = (r"set_routing_layers\b[^\n]*-signal\s+\{?\s*(\w+)\s*-\s*(\w+)",
+                r"^\s*set\s+signal_layers\s+\{?\s*(\w+)\s*-\s*(\w+)")
     for pattern in FLOW_FILES:
         for path in sorted(Path().glob(pattern)):
-            for match in re.finditer(r"set_routing_layers\b[^\n]*-signal\s+\{?\s*(\w+)\s*-\s*(\w+)", path.read_text()):
-                found.append((match[2], str(path)))
+            for expression in patterns:
+                for match in re.finditer(expression, path.read_text(), re.MULTILINE):
+                    found.append((match[2], str(path)))
     return found
 
 

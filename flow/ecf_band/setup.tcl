@@ -14,6 +14,7 @@ set logic_band_height 596.0
 set remove_synthesis_buffers $::env(REMOVE_BUFFERS)
 
 # PLACEMENT
+set signal_layers Metal1-Metal5
 set clock_cells {}
 set unconstrained_fatal 1
 set place_density 0.60

@@ -19,6 +19,7 @@ set macro_halo $band_halo
 set remove_synthesis_buffers $::env(REMOVE_BUFFERS)
 
 # PLACEMENT
+set signal_layers Metal1-TopMetal1
 set clock_cells {u_clk_mux/u_mux}
 # The top's constraints still leave the bands' reset pins, core_clk_out and the PLL's LOCK
 # synchronizer without a check. The stages list them and go on, the band's stages stop.

@@ -45,6 +45,7 @@ proc load_stage {stage corners} {
   read_timing_views $corners
   read_db $::build_dir/$stage.odb
   read_constraints
+  set_routing_layers -signal $::signal_layers
 }
 
 proc save_stage {stage} {
