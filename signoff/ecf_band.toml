@@ -124,3 +124,13 @@ scheme = "qualified"
 from = ["u_ring.status_held[*]_reg"]
 to = ["u_ring.status_value[*]_reg"]
 reason = "the held counters change only after the acknowledge, and the ring side loads them when the synchronized request toggles"
+
+# BAND BENCH
+# The top's bench sees only flow words, which the solver's normalization makes blind to the last bit of the
+# line and window sums. This bench checks every covariance beat at the band's own link.
+[[extra_bench]]
+top = "ecf_band_tb"
+files = ["tb/ecf_band_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=spread", "+test=shifts +seed=2", "+test=tissue +seed=3", "+test=stall +seed=4",
+            "+test=backlog +seed=5", "+test=restart +seed=6"]
