@@ -100,10 +100,21 @@ take the core clock of the mode, which is ``ref_clk`` in ``bypass`` and ``shift`
      - ``ref_clk``
      - 20 ns
      - ``shift``
+   * - ``core_rst_n``, ``ref_rst_n``
+     - ``ref_clk``
+     - 0 ns, bounded by the reset exceptions
+     - all
+
+The reset pins are asynchronous, and their zero delay on ``ref_clk`` carries no budget. The band view gives
+the bands' reset pins setup checks, and the timer counts such an endpoint as timed only on a path from a
+clocked start point. The reset bounds under Exceptions govern every path from these pins.
 
 A band port has 1.5 ns inside the band, from the mean clock arrival to the pin register's data pin or from
 its clock to the output pin. ``flow_ready`` and ``cov_ready`` reach the output registers' enables through
-logic and have 3.0 ns. The band's SDC therefore sets each delay to the period less the time inside:
+logic and have 3.0 ns. ``ring_in_valid`` and ``ring_in_data`` have 4.0 ns, because the addressed ring node
+decodes ``ACK`` from the address at these pins, about seven gates ahead of ``ring_out_data[6]``, which takes
+more than 1.5 ns at the slow corner. The ring runs on the 40 ns ``ref_clk``, so the top keeps ample room. The
+band's SDC therefore sets each delay to the period less the time inside:
 
 .. list-table:: Band ports
    :header-rows: 1
@@ -121,7 +132,11 @@ logic and have 3.0 ns. The band's SDC therefore sets each delay to the period le
      - ``core_clk``
      - 5.695 ns
      - 37.0 ns
-   * - ``ring_*``
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ref_clk``
+     - 36.0 ns
+     - 36.0 ns
+   * - ``ring_out_valid``, ``ring_out_data``
      - ``ref_clk``
      - 38.5 ns
      - 38.5 ns
@@ -162,9 +177,11 @@ the setup uncertainty:
      - 5.395
      - 3.0
 
-The ring has 18.2 ns at the top between the 20 ns outside and the band's 1.5 ns. ``flow*_ready`` has the
-smallest share, which is why the flow lane's pins sit on the east edge of both the die and the band. These
-shares are proved only by flat timing of both levels with extracted parasitics.
+The ring has 18.2 ns at the top between the 20 ns outside and the last band's 1.5 ns. Between two ring
+nodes the top has 34.2 ns, one ``ref_clk`` cycle less the uncertainty, 1.5 ns in the sending band and 4.0 ns
+in the receiving one. ``flow*_ready`` has the smallest share, which is why the flow lane's pins sit on the
+east edge of both the die and the band. These shares are proved only by flat timing of both levels with
+extracted parasitics.
 
 Exceptions
 ----------
@@ -190,6 +207,12 @@ reason written beside it in the SDC too.
      - both, all
      - The resets assert asynchronously and are released through two-flop synchronizers, or straight from the
        pin in test mode, so assertion needs a bound and no hold check.
+   * - ``set_max_delay`` of 40 ns from ``core_rst_n`` and ``ref_rst_n`` to the bands' ``cfg_rst_n`` and
+       ``ref_rst_n`` pins
+     - top, all
+     - The bands take both pins unsynchronized and release them in their own ring domains, which the band
+       bounds to 40 ns. This bound takes the place of the core period from ``core_rst_n`` on the paths to
+       ``cfg_rst_n``. The hold checks are already cut from the pins.
    * - ``set_false_path -to u_pll/REF_DIV``, ``FB_DIV``, ``POST_DIV``
      - top, all
      - The divider pins change only while the PLL is held in reset: ``PLL_CTRL.RESET`` gates every divider
@@ -200,12 +223,21 @@ reason written beside it in the SDC too.
      - top, all
      - LOCK is asynchronous and enters the ring domain through a two-flop synchronizer. The PLL view gives it
        no arc. The timer then warns that LOCK is no valid start point (STA-1554) and still times the bounded
-       path from it, which a ``-through`` bound does not do.
+       path from it, which a bound ``-through`` LOCK or ``-to`` the synchronizer's first stage does not do.
+       The flow's ``check_setup`` still lists that first stage's data pin as unconstrained, because it counts
+       only paths from a clocked start point. Sign-off counts the bounded path as timed.
    * - ``set_max_delay`` of 40 ns and ``set_false_path -hold`` from ``scan_in`` and to ``scan_out``
      - both, ``func`` and ``bypass``
      - Scan data moves only in ``shift``, where the ports are timed against ``ref_clk``. Elsewhere they belong
        to no clock and are kept bounded. A synthesized netlist has no chains yet, so the bound is set only
        where ``scan_in`` reaches a register.
+   * - ``set_false_path`` from ``test_mode`` through ``u_clk_mux/u_mux/S``
+     - top, flow only
+     - The free ``test_mode`` reaches the clock mux select and through it the driver of ``core_clk_out``.
+       Before the tree the mux drives some 1,200 clock pins unbuffered, and the flow's 40 ns bound on the test
+       pins read 31 ns short there. The mode pins are static and change only while both resets are asserted,
+       so the path is false. ``pll_bypass`` is held in the flow and in every sign-off mode, as is
+       ``test_mode`` in sign-off, so the exception is read only in the flow, the one place where it matches.
    * - ``create_clock`` on ``u_pll/CLK_OUT``
      - top, ``func``
      - The PLL output is the root of the core clock.
@@ -222,6 +254,10 @@ The free test pins then take an input delay of 20 ns on ``ref_clk``, and ``scan_
 shift budgets. Those paths cross from ``ref_clk`` into core registers, so a 40 ns bound from these ports
 takes the place of the crossing bound there. At the top the free ``test_mode`` leaves the clock mux live, so
 the core registers see both clocks in the flow. Sign-off times each mode with the mux held.
+
+The flow also gives ``core_clk_out`` a zero output delay on its master clock. No data path ends at the
+source of a generated clock, so the delay times nothing, and it only keeps the port off the flow's list of
+outputs without a delay. Sign-off leaves clock sources off that list by itself.
 
 Before the tree is built, ``at_mean_arrival`` gives the clock alone. The flow must read the SDC again after
 the tree with ``clock_tree_built`` set, and ahead of timing repair, so that the budgets count from the mean

@@ -119,7 +119,7 @@ Band ports
 ``ecf_band`` is hardened once and placed four times. Every port is registered inside the band with no
 logic between pin and flop, except ``flow_ready`` and ``cov_ready``, which enable the band's own output
 registers through logic and have a port budget of their own, and the ``ACK`` decode of ``ring_in_data``
-(see Register ring).
+(see Register ring), which gives ``ring_in_valid`` and ``ring_in_data`` a budget of 4.0 ns inside the band.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +255,9 @@ A packet is four beats on consecutive cycles with ``ring_in_valid`` high:
      - ``DATA[7:0]``
 
 Beat 0 leaves a node while beat 1 is still at the node's ring input pins, so the addressed node decodes
-``ACK`` from the address at the pins. This short decode is the one path on the ring ports with logic
-between pin and flop, and it lies within the band's port budget.
+``ACK`` from the address at the pins. This decode is the one path on the ring ports with logic between pin
+and flop. At about seven gates it takes more than the 1.5 ns of the other band ports at the slow corner, so
+the ring inputs have a budget of their own (see Band ports).
 
 - A beat with valid high after a cycle with valid low, or after reset, is beat 0. The fifth consecutive
   valid beat is beat 0 of the next packet, so packets may follow each other with no gap.

@@ -10,3 +10,5 @@ band_r6_cts,b79f9f8+,ecf_band 4_cts,-0.162,-0.497,0.051,,,885003
 top_r2,b79f9f8+,ecf_top 3_place,-30.935,-30.935,0.071,,,645010
 top_r3,b79f9f8+,ecf_top 3_place,-31.177,-31.177,0.079,,,655490
 top_r4,cea1e5b+,ecf_top 3_place,-31.165,-31.165,0.091,,,659582
+band_r7_ring_budget,b2e3fbe+,ecf_band 3_place,0.109,0.000,-0.632,,,778764
+top_r5_constraints,b2e3fbe+,ecf_top 3_place,0.008,0.000,0.098,,,659170

@@ -54,6 +54,7 @@ set ref_outside [at_mean_arrival ref_clk]
 
 set pin_budget 1.5                     ;# inside the band, from the mean clock arrival
 set enable_budget 3.0                  ;# flow_ready and cov_ready
+set ring_budget 4.0                    ;# ring_in_valid and ring_in_data
 
 # Sample lane, covariance and eigenvector links, flow lane
 set core_inputs [get_ports {samp_valid samp_data[*] eig_valid eig_data[*]}]
@@ -68,10 +69,12 @@ set_output_delay {*}$core_outside -max [expr {$core_period - $pin_budget}] $core
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
 # Register ring
+# The addressed node decodes ACK from the address at its ring input pins, about seven gates ahead of
+# ring_out_data[6], so the ring inputs have 4.0 ns inside the band. The 40 ns ref_clk cycle leaves room for it.
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
-set_input_delay {*}$ref_outside -max [expr {$ref_period - $pin_budget}] $ring_inputs
+set_input_delay {*}$ref_outside -max [expr {$ref_period - $ring_budget}] $ring_inputs
 set_input_delay {*}$ref_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ref_outside -max [expr {$ref_period - $pin_budget}] $ring_outputs
 set_output_delay {*}$ref_outside -min 0.0 $ring_outputs

@@ -126,6 +126,15 @@ if {$ecf_mode eq "flow"} {
   # into core registers. This bound takes the place of the crossing bound on those paths, so that they keep
   # their shift budget.
   set_max_delay $ref_period -ignore_clock_latency -from [get_ports {scan_in[*] test_mode scan_en}]
+
+  # The free test_mode also reaches the clock mux select, and through it the driver of core_clk_out, where
+  # the bound above reads some 30 ns short before the tree. test_mode is static and changes only while both
+  # resets are asserted, so that path is false. pll_bypass, the other select input, is held here.
+  set_false_path -from [get_ports test_mode] -through [get_pins u_clk_mux/u_mux/S]
+
+  # core_clk_out is the source of the forwarded clock, so no data path ends at it, but the flow's check lists
+  # every output without a delay. A zero delay on its master clock marks the port and times nothing.
+  set_output_delay -clock $core_clock 0.0 [get_ports core_clk_out]
 }
 
 # RESETS
@@ -135,6 +144,16 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $ref_period -ignore_clock_latency -from [get_ports ref_rst_n]
 set_false_path -hold -from [get_ports ref_rst_n]
+
+# The bands take both pins unsynchronized (core_rst_n as cfg_rst_n) and release them in their own ring domains,
+# so these paths get the band's bound of one reference period.
+set band_resets [get_pins {u_band*/cfg_rst_n u_band*/ref_rst_n}]
+set_max_delay $ref_period -ignore_clock_latency -from [get_ports {core_rst_n ref_rst_n}] -to $band_resets
+
+# The band view gives its reset pins setup checks, and the timer counts such an endpoint as timed only on a
+# clocked path. A zero input delay on ref_clk gives the reset pins one, and the bounds above still govern.
+set_input_delay {*}$ref_outside -max 0.0 [get_ports {core_rst_n ref_rst_n}]
+set_input_delay {*}$ref_outside -min 0.0 [get_ports {core_rst_n ref_rst_n}]
 
 # PLL
 # The divider pins change only while the PLL is held in reset, because PLL_CTRL.RESET gates every divider

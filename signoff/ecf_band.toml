@@ -37,7 +37,8 @@ model = ["views/ecf_pll/ecf_pll_model.sv"]
 
 # PORT BUDGETS
 # Time left outside the band in a core or ring cycle. Every port has 1.5 ns inside the band from the mean
-# clock arrival, and the two ready inputs, which reach output register enables through logic, have 3.0 ns.
+# clock arrival. The two ready inputs, which reach output register enables through logic, have 3.0 ns, and
+# the ring inputs, which feed the ACK decode, 4.0 ns.
 [[timing.port]]
 name = ["flow_ready", "cov_ready"]
 modes = ["func"]
@@ -59,6 +60,10 @@ name = ["samp*", "flow*", "cov*", "eig*"]
 modes = ["bypass", "shift"]
 input_ns = [0.0, 38.5]
 output_ns = [0.0, 38.5]
+
+[[timing.port]]
+name = ["ring_in_valid", "ring_in_data"]
+input_ns = [0.0, 36.0]
 
 [[timing.port]]
 name = ["ring*"]
