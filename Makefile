@@ -59,7 +59,7 @@ SYNTH_ENV = TOP=ecf_band RTL_FILES="$(BAND_RTL)" BLACKBOXES="" SLOW_LIBS="$(SLOW
   PERIOD_PS=8695 ABC_SCRIPT=$(ABC_SCRIPT) ADDER=$(ADDER)
 
 .PHONY: all band band-synth band-floorplan band-place band-cts band-abstract ci ci-band-gpl ci-model ci-early ci-targets synth-trial clean-band FORCE
-all: band
+all: band top
 
 band: $(BAND)/3_place.odb
 band-synth: $(BAND)/1_synth.v
@@ -226,3 +226,14 @@ clean-top:
 	rm -rf $(TOP)
 
 FORCE:
+
+# README PICTURE
+# runs/ecf_band_placed.png is generated here from the placed band.
+KIT_LEF := $(KIT)/lef
+picture: $(BAND)/3_place.odb
+	@mkdir -p build/picture
+	echo "read_db $(BAND)/3_place.odb; write_def build/picture/ecf_band.def" > build/picture/def.tcl
+	openroad -no_init -exit build/picture/def.tcl > build/picture/def.log
+	klayout -zz -rd def=build/picture/ecf_band.def \
+	  -rd lefs=$(KIT_LEF)/sg13g2_tech.lef,$(KIT_LEF)/sg13g2_stdcell.lef,$(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef,$(KIT_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+	  -rd out=runs/ecf_band_placed.png -rd width=760 -r flow/bin/layout_picture.py

@@ -121,3 +121,42 @@ says whether it has run.
      - A ring-domain snapshot that loads only while the ``core_rst_n`` pin is low; each band's core reset waits until
        its snapshot is frozen; writes end 4 ``ref_clk`` cycles before ``core_rst_n`` rises.
      - Bench runs ``r3_config`` and ``reset_min``.
+
+Status of the covering tests
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - status
+   * - R1
+     - Model tests pass (residual of the tissue-only line 84.5 dB below the tissue, 85.2 dB with the phase step);
+       bench run ``r1_tissue`` passes bit-exact.
+   * - R2, R11
+     - Bench run ``r2_flow_stall`` passes: bands 1 to 3 keep ``STALLS`` at 0, every ``EIG_WAIT_MAX`` is within
+       2,048 cycles, the long stall starts after word 767 of band 0.
+   * - R3, R15
+     - Bench run ``r3_config`` passes, with the last write reaching band 3 four ``ref_clk`` cycles before
+       ``core_rst_n`` rises; ``reset_min`` passes.
+   * - R4
+     - The forwarded clock is defined in every mode, and the early sign-off of the top passes. The latency figure
+       waits for the routed top.
+   * - R5
+     - Bench run ``lines5`` passes.
+   * - R6, R12
+     - Bench runs ``r6_pll`` and ``resets`` pass; the PLL model flags any divider change while ``RESET`` is low.
+   * - R7
+     - The shift-mode budgets are in the constraints and pass the early sign-off; timing in ``shift`` waits for
+       the routed layout.
+   * - R8
+     - The flow stitches chains of 3,622 to 3,625 flops; the scan shift simulation is not written yet.
+   * - R9
+     - Done: 40,133, 40,139 and 40,116 cells at 8, 9 and 10 cycles per pixel; 10 chosen.
+   * - R10
+     - The placed band is at 46.0% against a placed window of 41.7 to 47.0%; the final figure waits for routing.
+   * - R13
+     - Not built yet.
+   * - R14
+     - Bench run ``stalls`` with random ``flow_ready`` passes; ``flow_ready`` and ``cov_ready`` have a 3.0 ns
+       budget inside the band.

@@ -317,9 +317,10 @@ core and reads higher, so both are reported.
 Top
 ^^^
 
-The top column is 320 um wide, and a 30 um strip on the east holds the flow lanes' port buffers. Four bands
-and three channels give a die of 2,753.76 x 4,105.08 um (1.49:1). A 300 um top column would give 1.502:1, over
-the 1.5:1 limit. The PLL (160 x 160 um) sits in the south-west corner with a 20 um halo free of cells, and
+The top column holds the solver, which synthesized to 577,187 um2, so it is sized like the band: 1.4 times the
+synthesized top area at 52% gives a column of 384 um. A 30 um strip on the east holds the flow lanes' port
+buffers. Four bands and three channels then give a die of 2,817.60 x 4,105.08 um (1.46:1), inside the 1.5:1
+limit. The PLL (160 x 160 um) sits in the south-west corner with a 20 um halo free of cells, and
 nothing routes over it below TopMetal2 but the wires to its pins. Its ``VDDA`` comes in on its own TopMetal2
 straps from the south edge and is never joined to ``VDD``. Ring, reference clock, resets and test pins are on
 the south edge between the PLL and the foot of ``u_band3``, sample pins on the west edge and flow pins on the

@@ -17,7 +17,7 @@ index = view.load_layout(globals()["def"], options, True)
 view.max_hier()
 
 # Straps hide the placement, so the picture leaves the upper metals out.
-hidden = ("Metal5", "TopMetal", "Via4", "TopVia")
+hidden = ("Metal1", "Metal5", "TopMetal", "Via", "TopVia")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
