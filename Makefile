@@ -88,8 +88,9 @@ ci-early: ci-band-gpl top-synth
 	signoff run signoff/ecf_band.toml --early $(BAND)/3_1_place_gpl.odb --out $(CI_OUT)/ecf_band.early
 	signoff run signoff/ecf_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/ecf_top.early
 
-ci-targets: ci-band-gpl
-	openroad -python -no_init -exit scripts/check_targets.py $(BAND)/3_1_place_gpl.odb --stage placed
+# Halos are kept by the detailed placer, so the targets are held on the legal placement.
+ci-targets: band-place
+	openroad -python -no_init -exit scripts/check_targets.py $(BAND)/3_place.odb --stage placed
 
 $(BAND)/1_synth.sha: FORCE
 	@$(STAMP) $@ $(BAND_RTL) flow/yosys/synth.tcl -- "$(SYNTH_ENV) PARAMS=$(BAND_PARAMS)"

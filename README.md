@@ -73,8 +73,10 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench` at both levels, the band's flow through
-global placement, `signoff run --early` on each level and the floorplan and scan target check.
+It runs the model tests, `signoff run --only lock,design,bench,mutants` at both levels, the band's flow
+through placement (stopping on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
+netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets.
 
 `make` builds the band through placement and its abstract, then the top through placement. Every
 stage saves a database under `build/` and is redone when the content of its inputs changes.
