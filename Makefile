@@ -238,3 +238,12 @@ picture: $(BAND)/3_place.odb
 	klayout -zz -rd def=build/picture/ecf_band.def \
 	  -rd lefs=$(KIT_LEF)/sg13g2_tech.lef,$(KIT_LEF)/sg13g2_stdcell.lef,$(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef,$(KIT_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
 	  -rd out=runs/ecf_band_placed.png -rd width=760 -r flow/bin/layout_picture.py
+
+# OWN CHECKS
+# The project's own checks beside sign-off. The keep-out check reads the latest top database.
+.PHONY: four-state keepout
+four-state:
+	python3 scripts/four_state.py
+
+keepout: $(TOP)/3_place.odb
+	openroad -python -no_init -exit scripts/pll_keepout.py $(TOP)/3_place.odb --geometry-only
