@@ -19,6 +19,21 @@ def prefix(lanes, lines):
     return [beats[:lines * BEATS_PER_LINE] for beats in lanes]
 
 
+def tie_lane(seed, lines, scales=(2, 3, 4, 5)):
+    """A window covariance of exactly c I with c below 2^24, so that the solver shifts it left.
+
+    B-scan b of group g takes the radius of scale (b + g) mod 4, so every B-scan has the same line sum while
+    pixels differ. The flow then shows which two B-scans the tie-break removes."""
+    source = stimulus.Source(seed)
+    circle = stimulus.CIRCLE
+
+    def groups(line, group):
+        return [tuple(scales[(b + group) % 4] * part for part in circle[source.index(len(circle))])
+                for b in range(4)]
+
+    return stimulus.hadamard_lane(lines, groups)
+
+
 # name, LINES, RANK, FLOW_SHIFT, lanes
 def cases():
     yield ("workload", 6, 2, 12,
@@ -37,7 +52,7 @@ def cases():
     yield ("extremes", 5, 2, 0,
            [stimulus.full_scale_lane(21, 5),
             stimulus.zero_lane(5),
-            stimulus.equal_power_lane(23, 5),
+            tie_lane(23, 5),
             stimulus.saturating_lane(24, 5)])
 
     # the bench runs config_a, writes config_b mid-frame, then resets the core and runs config_b

@@ -17,6 +17,8 @@ module ecf_band_tb;
   localparam int OFFER_LIMIT    = 128;    // cycles from a window's close to cov_valid, in runs without stalls
   localparam int HOLD_LIMIT     = 64;     // longest sample hold that the pixel rate alone explains
   localparam int IDLE_LIMIT     = 12000;  // cycles without any transfer before the watchdog fires
+  localparam int LONG_RESET     = 24;     // ref_clk cycles, beyond the 16 by which a counter read may lag
+  localparam int LINES_WIDE     = 69;     // bit 6 set, and no run completes such a frame
 
   // BAND REGISTERS
   localparam logic [7:0] ID           = 8'h00;
@@ -799,6 +801,108 @@ module ecf_band_tb;
     pulse_core_reset("shifts");
     finish_traffic();
     check_counters();
+
+    // LINES = 69 from a long reset on: every window of band_spread's first frame lies in the core's first frame
+    armed = 1'b0;
+    load_case("spread");
+    write_register(LINES, 16'(LINES_WIDE), 1'b1);
+    write_register(RANK, 16'(case_rank), 1'b1);
+    write_register(FLOW_SHIFT, 16'(case_shift), 1'b1);
+    first_frame_at(LINES_WIDE);
+    counters_across_reset(1, 1'b1);
+    finish_traffic();
+    check_counters();
+    expect_register(LINES, 16'(LINES_WIDE), "after the frame");
+  endtask
+
+  // The case runs its first frame alone while the core counts LINES lines per frame, so no frame completes.
+  task automatic first_frame_at(input int lines);
+    case_lines   = lines;
+    case_frames  = 0;
+    case_beats   = frame_lines * BEATS_PER_LINE;
+    case_windows = frame_lines - 4;
+    case_flows   = case_windows * PIXELS;
+  endtask
+
+  // COUNTERS ACROSS A LONG CORE RESET
+  // Both core pins stay low for LONG_RESET ref_clk cycles, longer than the 16 by which a counter read may lag
+  // the core. Nine reads of FRAMES, STALLS and EIG_WAIT_MAX go in back to back, so that their beat 2 arrives in
+  // every fourth cycle from two cycles before the pins rise, and the offset moves the pins by up to two cycles
+  // against that. The core held nothing but zeros in the 16 cycles before any of them, so every read must return
+  // zero. The loaded case follows if asked.
+  task automatic counters_across_reset(input int offset, input bit traffic_follows);
+    logic [7:0] addresses [3];
+    logic [7:0] beats [4];
+    longint     first;
+    int         slot;
+    addresses = '{FRAMES, STALLS, EIG_WAIT_MAX};
+    @(negedge core_clk);
+    armed      = 1'b0;
+    cfg_rst_n  = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (LONG_RESET - 4) @(negedge ref_clk);
+    first = ref_cycle + 1;
+    for (int cycle = 0; cycle < 36; cycle++) begin
+      beats = '{8'h00, addresses[(cycle / 4) % 3], 8'h00, 8'h00};
+      ring_in_valid = 1'b1;
+      ring_in_data  = beats[cycle % 4];
+      if (cycle == 4 + offset) begin
+        clear_traffic();
+        release_cycle = core_cycle;
+        armed         = traffic_follows;
+        cfg_rst_n     = 1'b1;
+        core_rst_n    = 1'b1;
+      end
+      @(negedge ref_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'h00;
+    repeat (4) @(negedge ref_clk);
+    for (int packet = 0; packet < 9; packet++) begin
+      slot = int'((first + 2 + 4 * packet) % RING_DEPTH);
+      if (out_data_seen[slot] !== 8'h47 || out_data_seen[(slot + 2) % RING_DEPTH] !== 8'h00
+          || out_data_seen[(slot + 3) % RING_DEPTH] !== 8'h00)
+        fail($sformatf("read %0d of register %02x across the end of a long core reset came back as %02x %02x %02x %02x, expected 47 %02x 00 00",
+                       packet, addresses[packet % 3], out_data_seen[slot], out_data_seen[(slot + 1) % RING_DEPTH],
+                       out_data_seen[(slot + 2) % RING_DEPTH], out_data_seen[(slot + 3) % RING_DEPTH],
+                       addresses[packet % 3]));
+    end
+    note("every counter read zero across the end of a long core reset");
+  endtask
+
+  // test_mode is set while every reset pin is low. The reset synchronizers are then bypassed, so the core domain
+  // follows core_rst_n and cfg_rst_n at once, and the monitor holds every port low while either is low.
+  task automatic test_mode_resets();
+    @(negedge ref_clk);
+    armed      = 1'b0;
+    ref_rst_n  = 1'b0;
+    cfg_rst_n  = 1'b0;
+    core_rst_n = 1'b0;
+    #(ref_period / 4.0);
+    test_mode = 1'b1;
+    repeat (4) @(negedge ref_clk);
+    ref_rst_n = 1'b1;
+    repeat (8) @(negedge ref_clk);
+    cfg_rst_n  = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (8) @(negedge ref_clk);
+    if (eig_ready !== 1'b1)
+      fail("test_mode: eig_ready still low 8 ref_clk cycles after the core pins rose");
+    expect_register(STATUS, 16'h0001, "test_mode");
+    @(negedge ref_clk);
+    cfg_rst_n  = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (4) @(negedge ref_clk);
+    cfg_rst_n  = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (8) @(negedge ref_clk);
+    ref_rst_n  = 1'b0;
+    cfg_rst_n  = 1'b0;
+    core_rst_n = 1'b0;
+    #(ref_period / 4.0);
+    test_mode = 1'b0;
+    repeat (4) @(negedge ref_clk);
+    note("test_mode: every port stayed low while a core pin was low");
   endtask
 
   initial begin
@@ -817,6 +921,9 @@ module ecf_band_tb;
       run_restart();
     else
       run_case(test_name == "stall" ? "long" : test_name == "backlog" ? "spread" : test_name, test_name == "stall");
+    counters_across_reset(seed % 3, 1'b0);
+    if (test_name == "restart")
+      test_mode_resets();
 
     note(test_name == "restart" ? "restart: complete" : $sformatf("%s: complete", test_name));
     $display("BENCH PASS");

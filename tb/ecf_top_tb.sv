@@ -570,6 +570,7 @@ module ecf_top_tb;
     report_rate();
     $display("FIGURE solve_max_cycles %0d", last_solve_max);
     $display("FIGURE eig_wait_max_cycles %0d", last_wait_max);
+    after_measurement();
   endtask
 
   task automatic set_rate_mark(input longint pixel);
@@ -1389,7 +1390,7 @@ module ecf_top_tb;
     repeat (RESET_MIN_REF_CYCLES) @(negedge ref_clk);
     ref_rst_n = 1'b1;
     ring_reset_values();
-    wait_ref(4);
+    check_lanes_closed("registers test_mode", 4);
     @(negedge ref_clk);
     core_rst_n = 1'b1;
     wait_core_run(20.0 * ref_period, "registers test_mode");
@@ -1403,6 +1404,124 @@ module ecf_top_tb;
     #(ref_period / 4.0);
     test_mode = 1'b0;
     wait_ref(RESET_MIN_REF_CYCLES);
+  endtask
+
+  // RUN 1 AFTER THE MEASUREMENT
+  // The sign-off of ecf_band runs this bench's workload run alone, so once the rate is measured, the same run
+  // restarts the core at LINES = 69 into config_a's first frame with gaps and a flow stall, reads the counters
+  // across long core resets, and checks the lanes in test_mode.
+  localparam int LONG_RESET_CYCLES = 24;     // ref_clk cycles, beyond the 16 by which a counter read may lag
+  localparam int LINES_WIDE        = 69;     // bit 6 set, and no run completes such a frame
+
+  task automatic after_measurement();
+    logic [15:0] value;
+    set_rate_mark(-1);
+
+    // RANK = 3 is used as rank 2, so only the read-back tells it from the reset value
+    write_bands(BAND_LINES, 16'(LINES_WIDE));
+    write_bands(BAND_RANK, 16'h0003);
+    reg_lines = LINES_WIDE;
+    reg_rank  = 3;
+    counters_across_reset("workload long reset", 1'b0);
+
+    // Every window of config_a's first frame lies in the core's first frame of 69 lines. Band 0's flow lane stops
+    // after word 200 of center 2 until line 6 has reached that pixel in center 2's buffer, where it must wait.
+    load_case("config_a");
+    traffic(frame_beats(), 25, 1, 80, 0);
+    u_lane0.stall_word.push_back(200);
+    u_lane0.stall_length.push_back(6000);
+    check_case_fits();
+    finish_traffic("workload LINES 69", 2.0);
+    if (u_lane0.stall_word.size() != 0)
+      fail("workload LINES 69: the planned stall of flow lane 0 did not happen");
+    check_counters("workload LINES 69", 1'b0);
+    read_value(1, BAND_STALLS, value);
+    if (value == 0)
+      fail("workload LINES 69: band 0 STALLS 0, although line 6 had to wait for the stalled projection");
+    for (int node = 1; node <= LANES; node++) begin
+      u_ring.expect_read(node, BAND_LINES, 16'(LINES_WIDE), 1'b1);
+      u_ring.expect_read(node, BAND_RANK, 16'h0003, 1'b1);
+    end
+
+    counters_across_reset("workload second long reset", 1'b1);
+    test_mode_lanes("workload test_mode");
+  endtask
+
+  // No lane accepts a beat or offers a word in any of the given core cycles.
+  task automatic check_lanes_closed(input string what, input int cycles);
+    repeat (cycles) begin
+      @(posedge core_clk_out);
+      if (samp_ready !== 4'b0000 || flow_valid !== 4'b0000)
+        fail($sformatf("%s: samp_ready %b, flow_valid %b while the core is in reset", what, samp_ready,
+                       flow_valid));
+    end
+  endtask
+
+  // core_rst_n stays low for LONG_RESET_CYCLES. Reads of the band counters then go in back to back from before it
+  // rises, so that beat 2 reaches band 3, band 2 (band 1 when asked) and band 0 in the fifth to seventh ref_clk
+  // cycle after the rising edge, where the status crossing has just restarted, and then every band once more.
+  // The core held nothing but zeros in the 16 cycles before any of them, so every read must return zero.
+  task automatic counters_across_reset(input string what, input bit band1_early);
+    request_t requests [$];
+    requests.push_back(request(1'b0, 4, BAND_FRAMES, 16'h0000, 1'b1, 16'h0000));
+    requests.push_back(request(1'b0, band1_early ? 2 : 3, BAND_EIG_WAIT_MAX, 16'h0000, 1'b1, 16'h0000));
+    requests.push_back(request(1'b0, 1, BAND_EIG_WAIT_MAX, 16'h0000, 1'b1, 16'h0000));
+    requests.push_back(request(1'b0, 1, BAND_FRAMES, 16'h0000, 1'b1, 16'h0000));
+    requests.push_back(request(1'b0, 1, BAND_STALLS, 16'h0000, 1'b1, 16'h0000));
+    for (int node = 2; node <= LANES; node++)
+      requests.push_back(request(1'b0, node, BAND_STALLS, 16'h0000, 1'b1, 16'h0000));
+    traffic(0, 0, 0, 100, 0);
+    @(negedge ref_clk);
+    core_rst_n = 1'b0;
+    wait_ref(LONG_RESET_CYCLES - 8);
+    @(negedge ref_clk);
+    fork
+      burst(requests, what);
+      begin
+        wait_ref(7);
+        @(negedge ref_clk);
+        core_rst_n = 1'b1;
+        snapshot_loads();
+        core_takes_snapshot();
+      end
+    join
+    wait_core_run(200000.0, what);
+    note($sformatf("%s: every counter read zero across the release", what));
+  endtask
+
+  // test_mode is set while both resets are low. The reset synchronizers are then bypassed, so every core domain
+  // follows core_rst_n at once.
+  task automatic test_mode_lanes(input string what);
+    @(negedge ref_clk);
+    ref_rst_n  = 1'b0;
+    core_rst_n = 1'b0;
+    #(ref_period / 4.0);
+    pll_bypass  = 1'b0;
+    test_mode   = 1'b1;
+    bypass_mode = 1'b1;
+    disarm_lanes();
+    repeat (RESET_MIN_REF_CYCLES) @(negedge ref_clk);
+    ref_rst_n = 1'b1;
+    ring_reset_values();
+    check_lanes_closed($sformatf("%s, ref_rst_n released", what), 8);
+    @(negedge ref_clk);
+    core_rst_n = 1'b1;
+    wait_ref(20);
+    for (int node = 1; node <= LANES; node++)
+      u_ring.expect_read(node, BAND_STATUS, 16'h0001, 1'b1);
+    @(negedge ref_clk);
+    core_rst_n = 1'b0;
+    check_lanes_closed($sformatf("%s, core_rst_n pulse", what), RESET_MIN_REF_CYCLES);
+    @(negedge ref_clk);
+    core_rst_n = 1'b1;
+    wait_ref(20);
+    @(negedge ref_clk);
+    ref_rst_n  = 1'b0;
+    core_rst_n = 1'b0;
+    #(ref_period / 4.0);
+    test_mode = 1'b0;
+    wait_ref(RESET_MIN_REF_CYCLES);
+    note($sformatf("%s: lanes closed while core_rst_n was low", what));
   endtask
 
   // RUNS 10 TO 12

@@ -1,0 +1,155 @@
+Mutant survivors of ecf_top and ecf_band
+========================================
+
+We ran ``signoff run signoff/ecf_top.toml --only lock,design,bench,mutants`` and the same for
+``signoff/ecf_band.toml``, worked out from the RTL what each survivor changes at the ports, and answered it with
+a test wherever a run can see it. The RTL did not change, so both draws are the same before and after. At the
+band level the design's own bench is the top's testbench with the workload run alone, which is what binds at
+a release, so most of the new checks went into that run after its rate measurement.
+
+.. list-table:: Caught mutants
+   :header-rows: 1
+
+   * - level and benches
+     - draw
+     - before
+     - after
+   * - ``ecf_top``
+     - all
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+   * - ``ecf_top``
+     - control
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - ``ecf_band``, workload run and band testbench
+     - all
+     - 26 of 30 (86.7%)
+     - 29 of 30 (96.7%)
+   * - ``ecf_band``, workload run and band testbench
+     - control
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - ``ecf_band``, workload run alone
+     - all
+     - 21 of 30 (70%)
+     - 27 of 30 (90%)
+   * - ``ecf_band``, workload run alone
+     - control
+     - 15 of 20 (75%)
+     - 18 of 20 (90%)
+
+The band run after the changes reports::
+
+    PASS  mutants      2 of 2 items passed, 335 s
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 12 (all): rtl/ecf_sync.sv:15: u_ring.u_request_sync.sync_stage2 is never reset
+            note: control: 90.0% by the design's own bench alone, which is what binds at a release
+            note: survivor 91 (control): rtl/ecf_project.sv:270: u_project.read_tag_last inverted
+            note: survivor 105 (control): rtl/ecf_window.sv:249: u_window.command_tag is never reset
+
+Test changes
+------------
+
+- ``extremes``, lane 2: the equal-power lane is replaced by one whose window covariance is exactly c I with c
+  below 2^24, so that the solver's normalization shifts left. Each B-scan has the same line sum, but the pixel
+  powers differ between B-scans, so the flow shows which two B-scans the tie-break removes. The old lane gave
+  every B-scan the same power in every pixel, and a wrong tie-break did not change a single flow word.
+- ``workload``, after the rate is measured: ``LINES`` = 69 and ``RANK`` = 3 are written, the core is reset for 24
+  ``ref_clk`` cycles with counter reads landing in the first cycles after the release, and the first frame of
+  ``config_a`` runs with sample gaps, random ``flow_ready`` and a stall of band 0's flow lane in center 2 that
+  makes line 6 wait in the interlock. The run checks the 768 flow words per lane, ``FRAMES`` = 0, ``STALLS`` of
+  band 0 above zero and the read-back of both registers. A second long reset with reads follows, and then
+  ``test_mode`` is entered with both resets low, where no lane may accept or offer while ``core_rst_n`` is low.
+- ``registers``: the same lane check in its ``test_mode`` phase.
+- Band testbench: every run ends with a long core reset and nine counter reads across its release, at three
+  offsets between runs. ``restart`` also runs the first frame of ``band_spread`` at ``LINES`` = 69 and then enters
+  ``test_mode``, where the monitor holds every port low while a core pin is low.
+
+Survivors answered
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect at the ports
+     - run that fails
+   * - top 18, ``widened[7]`` inverted in the left shift
+     - entries of a small covariance change by 2^(7+s), and a zero pivot becomes nonzero
+     - ``extremes`` (lane 2, every flow word differs)
+   * - band 1, ``status_request`` never reset
+     - when the reset meets the request high, the held counters of before the reset reach the ring for three
+       ``ref_clk`` cycles after the release
+     - ``workload`` (second long reset), and five of the six band testbench runs
+   * - band 8, core reset synchronizer output stuck high in ``test_mode``
+     - in ``test_mode`` the band core never resets, so ``samp_ready`` is high while ``core_rst_n`` is low
+     - ``workload``, band testbench ``restart``
+   * - band 19, ``lines[6]`` stuck at 0 in the clamp
+     - ``LINES`` = 69 runs as 5, so only 256 of 768 words come and the frame ends after line 4
+     - ``workload``, band testbench ``restart``
+   * - band 0, 20, 21, 101, 108 and 102 (caught before only by the band testbench)
+     - interlock count, interlock pixel compare, skid buffer, read-ahead, eigenvector load enable, ``RANK``
+       write
+     - ``workload``
+
+Band 1 needs the reset to fall while the status request is high, which the ports cannot choose. Its
+handshake runs the same way in all four bands, so the two long resets of ``workload`` are two tries. With
+this bench the second one catches it, and with the reset moved by 0 to 6 ``ref_clk`` cycles five of seven
+placements did.
+
+Survivors that no test at the ports can show
+--------------------------------------------
+
+- Top 13, ``A_REN`` high during writes of ``u_band1.u_line1``. The kit model then writes through, so
+  ``A_DOUT`` shows the written word after a write edge. The capture register behind the macro loads only at
+  the edge after a read edge, before a write at that edge has changed ``A_DOUT``, and the next capture follows
+  another read that replaces it. In ``test_mode`` the capture runs in every cycle, but ``read_data`` is used
+  only in the cycle that ``read_valid`` marks, which is the one after a read. This is a read that no output
+  uses, which the tool sets aside on the band but cannot finish proving on the top.
+- Top 100 (``access_tag.term`` of ``u_band3``), band 105 (``command_tag.last_word``) and band 12
+  (``u_request_sync.sync_stage2``) never reset. Each register keeps loading from a register that is reset, and
+  its source holds the reset value from the first clock edge in reset (``seq_word`` resets to the exponent word,
+  so ``last_word`` is 0). Every reset that the specification allows gives such an edge before release: the two
+  synchronizer flops in ``func`` and ``bypass``, and in ``test_mode`` the 4 ``ref_clk`` cycles of minimum
+  ``core_rst_n`` with ``ref_clk`` as the core clock. Only a pulse with no clock edge could show them.
+- Band 91, ``read_tag_last`` inverted. The inverted output also feeds the register's own hold path, so it
+  toggles in every cycle between issues. The dot tag takes it exactly four cycles after the issue that loaded
+  it, because the line-buffer read always goes first, and the three toggles and the inversion cancel. Issues are
+  at least 10 cycles apart, so no other issue comes between. The mutant is equivalent on every reachable path.
+- Top 102, ``status_held`` loads in every core cycle. The held word then follows the counters instead of
+  staying still while the ring side captures it. In zero-delay simulation the capture is consistent and at
+  most a few core cycles newer, which the specification allows (any value held in the last 16 ``ref_clk``
+  cycles). Only a real crossing, where the word changes while it is sampled, tells the two apart.
+
+Bench time
+----------
+
+The machine was loaded while we measured, so we ran the committed bench and the changed one back to back
+(``signoff run signoff/ecf_top.toml --only bench``). The sum is ``rtl_simulation_s``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - workload run, CPU
+     - all twelve runs
+   * - committed
+     - 3.9 s
+     - 40.7 s
+   * - changed
+     - 4.7 s
+     - 39.9 s
+
+The workload run grew by about 280 us of simulated time. The other runs vary by up to 1.6 s between the two
+measurements with no change in them, and the committed bench measured 30.8 s on a quiet machine, so we expect
+about 32 s there.
+
+Open points
+-----------
+
+- Band mutants 24 and 25 (``read_done``) still need the band testbench. They show only when a center in buffer 1
+  or 3 is overwritten during its projection, which takes more lines than the workload run can spare.
+- The power activity of the workload run now includes the stretch after the measurement. A ``[power]`` window
+  ending at the rate report would keep it to the sustained part.
+- Band 1 is caught by the workload run only in the handshake phase that this bench happens to meet.
