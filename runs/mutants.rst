@@ -94,9 +94,9 @@ Survivors answered
      - ``workload``
 
 Band 1 needs the reset to fall while the status request is high, which the ports cannot choose. Its
-handshake runs the same way in all four bands, so the two long resets of ``workload`` are two tries. With
-this bench the second one catches it, and with the reset moved by 0 to 6 ``ref_clk`` cycles five of seven
-placements did.
+handshake runs the same way in all four bands, so the two long resets of ``workload`` are two tries. The
+first one catches it in the final bench. Before the ``RANK`` write was added, which moved both resets, the
+second one did, and with the resets moved by 0 to 6 ``ref_clk`` cycles five of seven placements were caught.
 
 Survivors that no test at the ports can show
 --------------------------------------------
@@ -125,25 +125,33 @@ Survivors that no test at the ports can show
 Bench time
 ----------
 
-The machine was loaded while we measured, so we ran the committed bench and the changed one back to back
-(``signoff run signoff/ecf_top.toml --only bench``). The sum is ``rtl_simulation_s``.
+Other jobs loaded the machine while we measured, so we ran the committed bench and the changed one back to
+back twice (``signoff run signoff/ecf_top.toml --only bench``). The sum of all runs is ``rtl_simulation_s``.
+The first pair ran the changed bench before the ``RANK`` write and its eight read-backs were added.
 
 .. list-table::
    :header-rows: 1
 
-   * - bench
-     - workload run, CPU
-     - all twelve runs
-   * - committed
+   * - pair
+     - committed, workload run
+     - committed, all runs
+     - changed, workload run
+     - changed, all runs
+   * - first
      - 3.9 s
      - 40.7 s
-   * - changed
      - 4.7 s
      - 39.9 s
+   * - second
+     - 3.4 s
+     - 34.7 s
+     - 5.6 s
+     - 42.3 s
 
-The workload run grew by about 280 us of simulated time. The other runs vary by up to 1.6 s between the two
-measurements with no change in them, and the committed bench measured 30.8 s on a quiet machine, so we expect
-about 32 s there.
+The unchanged runs differ by up to 4.8 s between the two benches of one pair (``reset_min``, 6.8 s and
+11.6 s), so the sums say little. The workload run grew from 595 us to 874 us of simulated time, which at its
+own speed is about 1.6 s. Against the 30.8 s that the committed bench reported in its earlier sign-off run,
+that gives about 32.4 s. We did not get a measurement on an idle machine.
 
 Open points
 -----------
