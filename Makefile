@@ -247,3 +247,9 @@ four-state:
 
 keepout: $(TOP)/3_place.odb
 	openroad -python -no_init -exit scripts/pll_keepout.py $(TOP)/3_place.odb --geometry-only
+
+# Scan shift through every chain of the placed netlists.
+.PHONY: scan-shift
+scan-shift: $(BAND)/3_place.odb $(TOP)/3_place.odb
+	python3 scripts/scan_shift.py --level ecf_band
+	python3 scripts/scan_shift.py --level ecf_top

@@ -150,7 +150,8 @@ Status of the covering tests
      - The shift-mode budgets are in the constraints and pass the early sign-off; timing in ``shift`` waits for
        the routed layout.
    * - R8
-     - The flow stitches chains of 3,622 to 3,625 flops; the scan shift simulation is not written yet.
+     - The scan shift simulation passes through every chain of the placed netlists: band chains of 3,073, chip
+       chains of 3,622 to 3,625 flops (0.1% spread).
    * - R9
      - Done: 40,133, 40,139 and 40,116 cells at 8, 9 and 10 cycles per pixel; 10 chosen.
    * - R10

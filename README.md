@@ -64,7 +64,9 @@ Open, in the order we will take them:
   [runs/mutants.rst](runs/mutants.rst).
 - The top bench has not been timed on a quiet machine since its last extension; under load it took up to
   49 s against the 40 s it must stay under.
-- The scan shift simulation is not in yet; the flow's chain lengths are the only figure for R8.
+- The scan shift simulation (`make scan-shift`) passes on the placed netlists only: band chains 3,073 and
+  3,073, chip chains 3,622 to 3,625 ([runs/scan_shift.rst](runs/scan_shift.rst)); it has no delays, so the
+  lockup latches' hold across skew waits for timing in `shift`.
 - The PLL view gives `LOCK` no arc, so the flow's check still lists the lock synchronizer's first stage as
   unconstrained; sign-off times it through its `set_max_delay`.
 
