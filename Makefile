@@ -5,6 +5,7 @@ SHELL := bash
 .SUFFIXES:
 
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 THREADS := 8
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
@@ -58,7 +59,7 @@ BAND_PARAMS := $(if $(CYCLES_PER_PIXEL),CYCLES_PER_PIXEL=$(CYCLES_PER_PIXEL))
 SYNTH_ENV = TOP=ecf_band RTL_FILES="$(BAND_RTL)" BLACKBOXES="" SLOW_LIBS="$(SLOW_CELLS) $(SRAM_SLOW)" \
   PERIOD_PS=8695 ABC_SCRIPT=$(ABC_SCRIPT) ADDER=$(ADDER)
 
-.PHONY: all band band-synth band-floorplan band-place band-cts band-abstract ci ci-band-gpl ci-model ci-early ci-targets synth-trial clean-band FORCE
+.PHONY: all band band-synth band-floorplan band-place band-cts band-route band-final band-abstract ci ci-band-gpl ci-model ci-early ci-targets synth-trial clean-band FORCE
 all: band top
 
 band: $(BAND)/3_place.odb
@@ -124,16 +125,43 @@ $(BAND)/3_place.odb: $(BAND)/3_place.sha
 	@$(RUN) $(BAND)/logs/3_place.log env $(BAND_ENV) $(OPENROAD) flow/lib/place.tcl
 	@$(CHECK_LOG) $(BAND)/logs/3_place.log
 
-$(BAND)/4_cts.sha: $(BAND)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(BAND_INPUTS) flow/lib/cts.tcl flow/ecf_band/clock.tcl
+# ROUTING STAGES
+# Both levels take the same stages from the clock tree on: level directory, environment, inputs, stage,
+# the stage before it, its script and inputs of its own.
+define STAGE
+$(1)/$(4).sha: $(1)/$(5).odb FORCE
+	@$$(STAMP) $$@ $$< $(3) $(6) $(7)
 
-$(BAND)/4_cts.odb: $(BAND)/4_cts.sha
-	@$(RUN) $(BAND)/logs/4_cts.log env $(BAND_ENV) $(OPENROAD) flow/lib/cts.tcl
-	@$(CHECK_LOG) $(BAND)/logs/4_cts.log
+$(1)/$(4).odb: $(1)/$(4).sha
+	@$$(RUN) $(1)/logs/$(4).log env $(2) $$(OPENROAD) $(6)
+	@$$(CHECK_LOG) $(1)/logs/$(4).log
+endef
+
+ROUTE_LIB := flow/lib/global_route.tcl flow/lib/detail_route.tcl flow/lib/final.tcl
+$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),4_cts,3_place,flow/lib/cts.tcl,flow/ecf_band/clock.tcl))
+$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_1_grt,4_cts,flow/lib/global_route.tcl,))
+$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
+$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),6_final,5_2_route,flow/lib/final.tcl,))
+
+# GDS
+# The kit's SRAM layouts hold empty bit-cell frames, which the streamer allows.
+KIT_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(KIT)/lef/$(master).lef)
+SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(KIT)/gds/$(master).gds)
+SRAM_EMPTY := 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
+STREAM := $(PYTHON_EXE) flow/bin/stream_gds.py
+
+$(BAND)/6_final.gds: $(BAND)/6_final.odb flow/bin/stream_gds.py
+	@$(RUN) $(BAND)/logs/6_gds.log $(STREAM) --def $(BAND)/6_final.def --top ecf_band --out $@.tmp \
+	  --lef $(KIT_LEFS) $(SRAM_LEFS) --gds $(KIT)/gds/sg13g2_stdcell.gds $(SRAM_GDS) --allow-empty $(SRAM_EMPTY)
+	@mv $@.tmp $@
+
+band-route: $(BAND)/5_2_route.odb
+band-final: $(BAND)/6_final.gds
 
 # BAND ABSTRACT
 # The top reads the placed band as a LEF and one Liberty view a corner, each written in a session of its own.
-BAND_ABSTRACT_SOURCE := 3_place
+BAND_ABSTRACT_SOURCE := 6_final
 BAND_VIEWS := $(foreach corner,slow fast typ,$(BAND)/abstract/ecf_band_$(corner).lib)
 
 band-abstract: $(BAND_VIEWS)
@@ -160,7 +188,7 @@ TOP_INPUTS := $(LIB_TCL) $(TOP_VIEWS) $(TOP_SETUP) $(TOP_SDC)
 TOP_SYNTH_ENV = TOP=ecf_top RTL_FILES="$(TOP_RTL)" BLACKBOXES="ecf_band ecf_pll" SLOW_LIBS="$(SLOW_CELLS) $(SRAM_SLOW)" \
   PERIOD_PS=8695 ABC_SCRIPT=$(ABC_SCRIPT) ADDER=$(ADDER)
 
-.PHONY: top top-synth top-floorplan top-place top-cts clean-top
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-final clean-top
 top: $(TOP)/3_place.odb
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -199,12 +227,20 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sha
 	@$(RUN) $(TOP)/logs/3_place.log env $(TOP_ENV) $(OPENROAD) flow/lib/place.tcl
 	@$(CHECK_LOG) $(TOP)/logs/3_place.log
 
-$(TOP)/4_cts.sha: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(TOP_INPUTS) flow/lib/cts.tcl flow/ecf_top/clock.tcl
+$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),4_cts,3_place,flow/lib/cts.tcl,flow/ecf_top/clock.tcl))
+$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_1_grt,4_cts,flow/lib/global_route.tcl,))
+$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
+$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),6_final,5_2_route,flow/lib/final.tcl,))
 
-$(TOP)/4_cts.odb: $(TOP)/4_cts.sha
-	@$(RUN) $(TOP)/logs/4_cts.log env $(TOP_ENV) $(OPENROAD) flow/lib/cts.tcl
-	@$(CHECK_LOG) $(TOP)/logs/4_cts.log
+# The PLL is a black box with no layout of its own.
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(BAND)/6_final.gds flow/bin/stream_gds.py
+	@$(RUN) $(TOP)/logs/6_gds.log $(STREAM) --def $(TOP)/6_final.def --top ecf_top --out $@.tmp \
+	  --lef $(KIT_LEFS) $(BAND)/abstract/ecf_band.lef views/ecf_pll/ecf_pll.lef \
+	  --gds $(KIT)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(BAND)/6_final.gds --allow-empty 'ecf_pll$$'
+	@mv $@.tmp $@
+
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.gds
 
 # TRIAL SYNTHESIS
 TRIAL_CPP := 8 9 10

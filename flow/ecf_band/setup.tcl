@@ -15,11 +15,17 @@ set remove_synthesis_buffers $::env(REMOVE_BUFFERS)
 
 # PLACEMENT
 set signal_layers Metal1-Metal5
+set clock_ports {core_clk ref_clk}
 set clock_cells {}
 set unconstrained_fatal 1
 set place_density 0.60
+set port_register_ports {samp_* eig_* cov_* flow_* ring_out_*}
 set sync_first_stage "*sync_stage1*"
 
 proc stitch_scan {} {
   return [stitch_band_scan ref_clk core_clk $::sync_first_stage]
 }
+
+# ROUTING
+# Global-route room kept free on each layer: Metal2 carries most pin access.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -20,13 +20,19 @@ set remove_synthesis_buffers $::env(REMOVE_BUFFERS)
 
 # PLACEMENT
 set signal_layers Metal1-TopMetal1
+set clock_ports {}
 set clock_cells {u_clk_mux/u_mux}
 # The top's constraints still leave the bands' reset pins, core_clk_out and the PLL's LOCK
 # synchronizer without a check. The stages list them and go on, the band's stages stop.
 set unconstrained_fatal 0
 set place_density 0.60
+set port_register_ports {}
 set sync_first_stage "*sync_stage1*"
 
 proc stitch_scan {} {
   return [stitch_top_scan ref_clk core_clk]
 }
+
+# ROUTING
+# Global-route room kept free on each layer: Metal2 carries most pin access.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -8,11 +8,16 @@ file mkdir $out_dir
 
 # The constraints leave the clock ports' driving cell out of a view, so that it is not counted into every arc.
 set ecf_views 1
+set clock_tree_built 1
 load_stage $source_stage [list $corner]
+set_propagated_clock [all_clocks]
 
 # TIMING VIEW
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+if {[file exists $build_dir/$source_stage.spef]} {
+  read_spef $build_dir/$source_stage.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${top}_$corner -cell_name $top $out_dir/${top}_$corner.lib
 
 # PHYSICAL VIEW

@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 
 load_stage 3_place {slow fast}
@@ -9,10 +10,24 @@ foreach cell $clock_cells {
 }
 
 # CLOCK TREE
-source flow/$block/clock.tcl
+# A trial run may name other tree settings in CLOCK_TCL.
+if {[info exists ::env(CLOCK_TCL)]} {
+  source $::env(CLOCK_TCL)
+} else {
+  source flow/$block/clock.tcl
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
+# The tree's root buffer sits amid its sinks. A buffer at each clock pin keeps the long wire to it off
+# the port, whose driver the constraints model as a small buffer.
+foreach port $clock_ports {
+  set location [port_xy $port]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -net $port -buffer_cell sg13g2_buf_16 -buffer_name ${port}_pin_buffer -net_name ${port}_pin \
+    -location [list [expr {[lindex $location 0] / double($dbu) + 6.0}] [expr {[lindex $location 1] / double($dbu)}]]
+}
 detailed_placement
 
 # The port budgets count from the mean clock arrival, which the constraints find only once the tree exists.
@@ -36,28 +51,6 @@ if {[check_macros] + [check_supplies $supply_nets] + ([check_constrained] && $un
 
 # TIMING
 estimate_parasitics -placement
-set reports $report_dir/4_cts
-report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports.setup.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports.hold.txt
-report_clock_skew > $reports.skew.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
-set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
-set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
-set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-set group_figures {}
-foreach group {core_clk ref_clk {path delay} asynchronous} {
-  set slack [group_slack $group]
-  if {$slack ne ""} {
-    puts [format "worst setup slack in %s: %.3f ns" $group $slack]
-    lappend group_figures "wns_[string map {{ } _} $group]" $slack
-  }
-}
-puts [format "after the tree: setup WNS %.3f ns, TNS %.3f ns; hold %.3f ns" $wns $tns $hold]
-
-set figures [report_utilization $macro_halo]
-dict set figures wns $wns
-dict set figures tns $tns
-dict set figures hold $hold
-set figures [dict merge $figures $group_figures]
-write_metrics 4_cts $figures
+report_clock_skew > $report_dir/4_cts.skew.txt
+write_metrics 4_cts [report_stage_timing 4_cts]
 save_stage 4_cts

@@ -96,6 +96,77 @@ proc merge_ties {bin_um max_fanout} {
   puts "ties: $removed tie cells merged into neighbours"
 }
 
+# PORT REGISTERS
+# A register that a port feeds straight, or that drives a port straight, through no more than the port
+# buffer, is fixed beside its pin for global placement, so that the pin's budget holds the short wire and
+# the long one lies inside the cycle. The registers are released again for legalization.
+proc port_register {net direction} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$direction eq "input" && [$iterm isInputSignal]} {
+      if {[string match "sg13g2_buf_*" $master]} {
+        return [port_register [[$inst findITerm X] getNet] $direction]
+      }
+      if {[string match "sg13g2_*df*" $master] && $pin eq "D" && [llength [$net getITerms]] == 2} {
+        return $inst
+      }
+    }
+    if {$direction eq "output" && [$iterm isOutputSignal]} {
+      if {[string match "sg13g2_buf_*" $master]} {
+        return [port_register [[$inst findITerm A] getNet] $direction]
+      }
+      if {[string match "sg13g2_*df*" $master] && $pin eq "Q"} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+proc fix_port_registers {patterns} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set inset [expr {4 * $dbu}]
+  set fixed {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set inst [port_register [$bterm getNet] [string tolower [$bterm getIoType]]]
+    if {$inst eq "" || $inst in $fixed} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] <= [$core xMin]} {
+      set x [expr {[$core xMin] + $inset}]
+    } else {
+      set x [expr {[$core xMax] - $inset - [[$inst getMaster] getWidth]}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+  }
+  puts "port registers: [llength $fixed] fixed beside their pins"
+  return $fixed
+}
+
+proc release_port_registers {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # REPAIR CHAINS
 # repair_timing can string dozens of rebuffer cells in series on a side path and then fail on it.
 # Runs of four or more such buffers that drive one another are taken out again after a repair pass.
@@ -131,6 +202,31 @@ proc remove_rebuffer_chains {} {
   if {[llength $chained]} {
     remove_buffers {*}$chained
   }
+}
+
+# STAGE TIMING
+# Setup at the slow corner, hold at both, the worst slack of each path group, and the stage's figures.
+proc report_stage_timing {stage} {
+  set reports $::report_dir/$stage
+  report_checks -path_delay max -corner slow -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports.setup.txt
+  report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $reports.hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
+  set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  set figures [report_utilization $::macro_halo]
+  foreach group {core_clk ref_clk {path delay} asynchronous} {
+    set slack [group_slack $group]
+    if {$slack ne ""} {
+      puts [format "worst setup slack in %s: %.3f ns" $group $slack]
+      dict set figures "wns_[string map {{ } _} $group]" $slack
+    }
+  }
+  puts [format "%s: setup WNS %.3f ns, TNS %.3f ns; hold %.3f ns" $stage $wns $tns $hold]
+  dict set figures wns $wns
+  dict set figures tns $tns
+  dict set figures hold $hold
+  return $figures
 }
 
 proc group_slack {group} {

@@ -9,7 +9,9 @@ set_dont_use $kit_dont_use
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
+set port_registers [fix_port_registers $port_register_ports]
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+release_port_registers $port_registers
 
 # TIE CELLS
 merge_ties 20.0 8
