@@ -1,12 +1,13 @@
 PLL keep-out and VDDA check
 ===========================
 
-``scripts/pll_keepout.py`` reads the top's database and holds it to the PLL's keep-out and the isolation of
-``VDDA``. The keep-out is the outline of ``u_pll`` as placed in the database (160 x 160 um) plus 20 um all round.
+``scripts/pll_keepout.py`` reads the top's database and holds it to the PLL's keep-out, the isolation of
+``VDDA`` and the static drop on ``VDDA``. The keep-out is the outline of ``u_pll`` as placed in the database
+(160 x 160 um) plus 20 um all round.
 
 ::
 
-    openroad -python -no_init -exit scripts/pll_keepout.py [DATABASE] [--geometry-only]
+    openroad -python -no_init -exit scripts/pll_keepout.py [DATABASE] [--geometry-only] [--current-ma MA] [--work DIR]
 
 The default database is ``build/ecf_top/3_place.odb``. The final database is given on the command line once it
 exists.
@@ -32,7 +33,8 @@ exists.
      - no shape of another net on ``TopMetal2`` or ``TopVia2``, and no other PLL pin, touches a ``VDDA`` shape,
        and the nets ``VDD`` and ``VSS`` exist
    * - ``ir``
-     - static IR on ``VDDA`` at the PLL's 4 mA against the specification's limit of 2%
+     - the static drop on ``VDDA`` at the PLL's 4 mA is within the specification's limit of 2% of 1.2 V (24 mV),
+       PSM feeds the net only at its block pin, and its sinks draw the stated current at ``u_pll``
 
 We bound the wires to the PLL's pins as follows. A shape below ``TopMetal2`` inside the keep-out is allowed
 only if its net is on a signal or clock pin of ``u_pll``, it lies on that pin's layer (``Metal2``), and it lies
@@ -40,13 +42,28 @@ wholly within the strip from the pins' lower edge (1 um inside the outline) to t
 over the PLL's width. That strip is where the floorplan leaves ``Metal2`` open. Vias are checked layer by
 layer, so a ``Via2`` or a ``Metal3`` landing in the strip is not allowed.
 
-The IR item is not computed yet, because it needs the routed grid. It prints ``NOT RUN`` and counts as a
-failure unless ``--geometry-only`` is given, and then it is listed but not counted.
+IR drop
+-------
+
+The strap is drawn by the floorplan, so the IR item already runs on the placed database. It runs OpenROAD's PSM
+in a session of its own, with 4 threads, on the same database. The script sets ``VDDA`` to 1.2 V and the power
+of ``u_pll`` to 4 mA times 1.2 V with ``set_pdnsim_inst_power``, so the PLL's Liberty view is not read. The
+floorplan brings ``VDDA`` in through its block pin on ``TopMetal2`` at the south die edge (22.40 to 42.40 um by
+0 to 7.78 um), the south end of the strap, and PSM feeds the net there. Its script, log, pin voltages
+(``-voltage_file``) and network (``write_pg_spice``) go to ``--work``, by default ``build/ecf_top/reports/pll_ir``,
+and earlier copies are deleted first.
+
+The item fails when PSM exits with an error or prints a warning, when a line of its report, the PLL's row of the
+voltage file or the deck is missing, when a voltage source of the deck lies off the ``VDDA`` block pin, when the
+sinks do not draw the stated current at ``u_pll``, or when the drop is over 24 mV. The source check is needed
+because PSM places bumps of its own on a net that has no block pin and then passes. The figure is the larger of
+PSM's worst node and the drop at ``u_pll/VDDA``. With ``--geometry-only`` the item is listed as ``NOT RUN`` and
+not counted.
 
 Results
 -------
 
-On the placed top, with ``--geometry-only``:
+On the placed top, with every item:
 
 ::
 
@@ -56,11 +73,38 @@ On the placed top, with ``--geometry-only``:
     PASS     routing        0 of 445513 shapes lie below TopMetal2 inside the keep-out, 0 of them on the 21 signal nets of u_pll within their pins' access
     PASS     topmetal1      0 TopMetal1 shapes over the keep-out
     PASS     vdda-isolation no shape of VDD or VSS or any other net touches the 3 VDDA shapes on TopMetal2 or the cuts below them
-    NOT RUN  ir             static IR on VDDA at 4 mA against 2% is not computed by this script (left out by --geometry-only)
-    KEEPOUT PASS build/ecf_top/3_place.odb (geometry only), 0 failed
+    PASS     ir             0.236 mV (0.020% of 1.2 V) at u_pll/VDDA drawing 4 mA, limit 24 mV (2%); fed at (32.40, 3.89) on TopMetal2
+    KEEPOUT PASS build/ecf_top/3_place.odb, 0 failed
 
-Without ``--geometry-only`` the same run ends in ``KEEPOUT FAIL build/ecf_top/3_place.odb, 1 failed`` with exit 1.
-A run takes about 5 seconds.
+PSM's own report of that run:
+
+::
+
+    [INFO PSM-0040] All shapes on net VDDA are connected.
+    Total power      : 4.80e-03 W
+    Supply voltage   : 1.20e+00 V
+    Worstcase IR drop: 2.32e-04 V
+    Percentage drop  : 0.02 %
+
+The deck has one source, ``V0 Node_TopMetal2_32400_3890 0 DC 1.200000`` at the centre of the block pin, and one
+sink, ``I0 ITermNode_Metal1_32400_83780 0 DC 4.000e-03`` at the centre of the PLL's pin. The voltage there is
+1.199764 V. By hand, the 80 um of 20 um strap between the two are 4 squares at 0.0145 ohm, 0.058 ohm, or 0.23 mV
+at 4 mA, which agrees. PSM joins the pin node to the strap with a further 1 milliohm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``ir``
+     - verdict
+   * - before, ``build/ecf_top/3_place.odb``
+     - ``NOT RUN``
+     - ``KEEPOUT FAIL``, 1 failed (``KEEPOUT PASS`` only with ``--geometry-only``)
+   * - after, ``build/ecf_top/3_place.odb``
+     - 0.236 mV, 0.020%
+     - ``KEEPOUT PASS``, 0 failed
+
+A whole run takes about 5 seconds.
 
 Bad inputs
 ----------
@@ -99,12 +143,44 @@ fault. Each copy was checked with ``--geometry-only`` and failed with exit 1.
     FAIL     vdda           special wire on Metal5
     FAIL     vdda-isolation 1 shapes touch VDDA: special wire of VDD on TopMetal2 at (42.40, 20.00, 72.40, 28.00)
 
-A missing database and a band database given in place of the top each failed on the ``database`` item.
+A missing database and a band database given in place of the top each failed on the ``database`` item, and
+listed ``ir`` as ``NOT RUN``, counted.
+
+A second short odb script under ``build/pll_ir/`` wrote three more copies for the IR item. These and two runs at
+another current were checked without ``--geometry-only``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``bad_no_pin``, the ``VDDA`` block pin removed
+     - ``vdda`` and ``ir`` fail, exit 1. PSM put bumps at (32.40, 65.00) and (32.40, 155.00) and reported 0.047 mV.
+   * - ``bad_no_net``, ``VDDA`` renamed
+     - ``ir`` fails on ``[ERROR PSM-0028] Cannot find net VDDA in the design.``, with ``vdda`` and
+       ``vdda-isolation``, exit 1
+   * - ``--current-ma 500``
+     - ``ir`` fails at 29.460 mV (2.455%), exit 1
+   * - ``--current-ma 40``
+     - ``ir`` passes at 2.357 mV (0.196%). The drop scales with the current, so the limit is reached only at about
+       410 mA.
+   * - ``bad_no_strap``, the ``TopMetal2`` strap removed
+     - ``vdda`` fails and ``ir`` passes at 0.236 mV. The PLL's own ``TopMetal2`` pin abuts the block pin, and PSM
+       takes the pin as metal.
+   * - an ``openroad`` placed first on the ``PATH`` that prints one line and exits 0
+     - ``ir`` fails with ``unparsed result, no net, Worstcase IR drop, Supply voltage, u_pll/VDDA in
+       3_place.VDDA.voltage.csv, 3_place.VDDA.sp``, exit 1
 
 Not checked
 -----------
 
-- IR on ``VDDA`` is not computed.
+- The final database does not exist yet, so the IR item has run only on the placed top.
+- PSM draws the PLL's current at one node in the middle of its pin. Drawn at the pin's north end instead, it
+  would cross about 7.8 squares, roughly 0.45 mV by hand.
+- The supply is taken at 1.2 V and the current is set on the instance. The Liberty's 4.8 mW on ``VDDA`` is not
+  compared with it.
+- The PLL's return through its ``VSS`` strap is not analysed here, and current density on the strap is not judged.
+- Resistance is the technology LEF's (0.0145 ohm per square on ``TopMetal2``), without the flow's ``set_layer_rc``.
 - The placed top has no signal wires, so the pin access rule has met only the wires of the bad copy. It lets a
   PLL net run across the whole strip on ``Metal2``, not only above its own pin.
 - Only touching shapes count as joined to ``VDDA``. Spacing to the strap is left to DRC.

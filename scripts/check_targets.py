@@ -2,10 +2,12 @@
 """Holds a placed or final ecf_band database and the flow's settings to the floorplan and scan targets.
 
 Run from the project's root: openroad -python -no_init -exit scripts/check_targets.py [DATABASE] [--stage placed|final]
+    [--signoff-report build/signoff/ecf_band/report.json]
 """
 
 import argparse
 import fnmatch
+import json
 import os
 import re
 import sys
@@ -25,6 +27,8 @@ GROWTH = (1.15, 1.20)
 PLACED_WINDOW = (FINAL_WINDOW[0] / GROWTH[1], FINAL_WINDOW[1] / GROWTH[0])
 HALO_UM = 10.0
 NOT_COUNTED = ["sg13g2_fill_*", "sg13g2_decap_*"]
+SIGNOFF_CHECK = "placement"
+SIGNOFF_FIGURE = "utilisation_pct"
 
 # MACROS
 NORTH_ORIENT = "R0"
@@ -118,6 +122,33 @@ def check_utilization(block, stage, report):
     report.item("utilization", low <= percent <= high,
                 f"{percent:.1f}% of {free_area:.0f} um2 left free by macros and {HALO_UM:g} um halos "
                 f"({cell_area:.0f} um2 of cells; {stage} window {low:.1f} to {high:.1f}%)")
+
+
+# Sign-off counts macros over the whole core, so its figure reads far higher and has no window here.
+def check_signoff_utilization(path, report):
+    if not path.is_file():
+        report.item("signoff-util", False, f"{path} does not exist")
+        return
+    try:
+        run = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        report.item("signoff-util", False, f"{path} cannot be read ({error})")
+        return
+    try:
+        value = run["checks"][SIGNOFF_CHECK]["figures"][SIGNOFF_FIGURE]["value"]
+    except (KeyError, TypeError) as error:
+        report.item("signoff-util", False, f"{path} has no {SIGNOFF_FIGURE} in its {SIGNOFF_CHECK} check ({error!r})")
+        return
+    if not isinstance(value, (int, float)) or isinstance(value, bool):
+        report.item("signoff-util", False, f"{SIGNOFF_FIGURE} in {path} is {value!r}, not a number")
+        return
+    if run.get("top") != "ecf_band":
+        report.item("signoff-util", False, f"{path} is a run on {run.get('top')}, not ecf_band")
+        return
+    layouts = [name for name in run.get("inputs", {}) if name.endswith((".odb", ".def"))]
+    report.item("signoff-util", True,
+                f"{value:.1f}% sign-off {SIGNOFF_FIGURE} (cells and macros over the core) of "
+                f"{', '.join(layouts) or 'an unnamed layout'}, from {path}")
 
 
 def check_macros(block, report):
@@ -324,6 +355,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default=DEFAULT_DATABASE)
     parser.add_argument("--stage", choices=["placed", "final"], default=None)
+    parser.add_argument("--signoff-report", type=Path, default=None,
+                        help="a sign-off report of ecf_band whose utilisation_pct is printed beside the utilization")
     args = parser.parse_args()
     stage = args.stage or ("final" if "final" in Path(args.database).name else "placed")
     report = Report()
@@ -340,6 +373,8 @@ def main():
         try:
             if check is check_utilization:
                 check(block, stage, report)
+                if args.signoff_report is not None:
+                    check_signoff_utilization(args.signoff_report, report)
             else:
                 check(block, report)
         except Exception as error:  # A check that can't run fails.

@@ -1,11 +1,16 @@
 #!/usr/bin/env -S openroad -python -no_init -exit
-"""Holds the top's database to the PLL keep-out and the isolation of VDDA.
+"""Holds the top's database to the PLL keep-out, the isolation of VDDA and the static IR drop on VDDA.
 
 Run from the project's root: openroad -python -no_init -exit scripts/pll_keepout.py [DATABASE] [--geometry-only]
+    [--current-ma MA] [--work DIR]
 """
 
 import argparse
+import csv
 import os
+import re
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -21,6 +26,14 @@ ANALOG = "VDDA"
 ANALOG_PIN = "VDDA"
 DIGITAL_SUPPLIES = ["VDD", "VSS"]
 LISTED = 5
+
+# IR
+SUPPLY_V = 1.2
+CURRENT_MA = 4.0
+IR_LIMIT_PCT = 2.0
+DEFAULT_WORK = "build/ecf_top/reports/pll_ir"
+THREADS = 4
+PSM_TIMEOUT_S = 600
 
 
 class Report:
@@ -294,11 +307,132 @@ def check_vdda_isolation(block, pll, analog_boxes, shapes, report):
                 f"{ANALOG} shapes on {CEILING} or the cuts below them")
 
 
+# IR DROP
+def psm_script(database, watts, voltage_file, spice_file):
+    return "\n".join([
+        f"read_db {{{database}}}",
+        f"set_pdnsim_net_voltage -net {ANALOG} -voltage {SUPPLY_V}",
+        f"set_pdnsim_inst_power -inst {PLL} -power {watts:.6e}",
+        f"analyze_power_grid -net {ANALOG} -voltage_file {{{voltage_file}}}",
+        f"write_pg_spice -net {ANALOG} {{{spice_file}}}",
+        ""])
+
+
+def report_value(log, label):
+    match = re.search(rf"^{label}\s*:\s*(\S+)", log, re.M)
+    return match[1] if match else None
+
+
+def spice_network(path):
+    """The current sinks (pin, amperes) and voltage sources (layer, x, y in database units) of PSM's deck."""
+    node = re.compile(r"^(?:BPin|ITerm)?Node_(\w+)_(-?\d+)_(-?\d+)$")
+    sinks, sources, pin = [], [], None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if line.startswith("* Sink for "):
+            pin = line[len("* Sink for "):].strip()
+        elif words and words[0].startswith("I") and len(words) == 5 and words[3] == "DC":
+            sinks.append((pin, float(words[4])))
+        elif words and words[0].startswith("V") and len(words) == 5 and words[3] == "DC":
+            match = node.match(words[1])
+            if match is None:
+                raise ValueError(f"source node {words[1]} has no layer and location")
+            sources.append((match[1], int(match[2]), int(match[3])))
+    return sinks, sources
+
+
+def check_ir(block, database, work, current_ma, report):
+    net = block.findNet(ANALOG)
+    bterms = net.getBTerms() if net is not None else []
+    bpins = [(box.getTechLayer().getName(), rect(box))
+             for bterm in bterms for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    openroad = shutil.which("openroad")
+    if openroad is None:
+        report.item("ir", False, "could not run: openroad is not on the PATH")
+        return
+
+    # PSM runs in a session of its own, and its old outputs go first so that a failed run leaves none.
+    work.mkdir(parents=True, exist_ok=True)
+    stem = Path(database).stem
+    script, log_file = work / f"{stem}.ir.tcl", work / f"{stem}.ir.log"
+    voltage_file, spice_file = work / f"{stem}.{ANALOG}.voltage.csv", work / f"{stem}.{ANALOG}.sp"
+    for old in (log_file, voltage_file, spice_file):
+        old.unlink(missing_ok=True)
+    script.write_text(psm_script(database, current_ma * 1e-3 * SUPPLY_V, voltage_file, spice_file))
+    try:
+        run = subprocess.run([openroad, "-no_init", "-threads", str(THREADS), "-exit", str(script)],
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=PSM_TIMEOUT_S)
+        log = run.stdout
+    except subprocess.TimeoutExpired as error:
+        log_file.write_text(error.stdout if isinstance(error.stdout, str) else "")
+        report.item("ir", False, f"PSM did not finish within {PSM_TIMEOUT_S} s, see {log_file}")
+        return
+    log_file.write_text(log)
+    errors = [line for line in log.splitlines() if line.startswith(("[ERROR", "Error:"))]
+    if run.returncode != 0:
+        report.item("ir", False, f"PSM could not run (exit {run.returncode}): "
+                    + ("; ".join(errors[:2]) or "no error line") + f", see {log_file}")
+        return
+
+    problems = []
+    warnings = [line for line in log.splitlines() if line.startswith("[WARNING PSM")]
+    problems += warnings[:LISTED]
+    reported_net, supply, worst = (report_value(log, label) for label in ("Net", "Supply voltage", "Worstcase IR drop"))
+    rows = []
+    if voltage_file.is_file():
+        with voltage_file.open() as lines:
+            rows = [row for row in csv.DictReader(lines)
+                    if row.get("Instance") == PLL and row.get("Terminal") == ANALOG_PIN]
+    try:
+        sinks, sources = spice_network(spice_file) if spice_file.is_file() else (None, None)
+        worst_v = float(worst) if worst is not None else None
+        supply_v = float(supply) if supply is not None else None
+        pin_v = [float(row["Voltage"]) for row in rows]
+    except (ValueError, KeyError, TypeError) as error:
+        report.item("ir", False, f"unparsed result ({error}), see {log_file}")
+        return
+    if reported_net != ANALOG or worst_v is None or supply_v is None or not pin_v or sinks is None:
+        missing = [name for name, value in (("net", reported_net == ANALOG), ("Worstcase IR drop", worst_v is not None),
+                                            ("Supply voltage", supply_v is not None),
+                                            (f"{PLL}/{ANALOG_PIN} in {voltage_file.name}", bool(pin_v)),
+                                            (spice_file.name, sinks is not None)) if not value]
+        report.item("ir", False, f"unparsed result, no {', '.join(missing)}, see {log_file}")
+        return
+    if abs(supply_v - SUPPLY_V) > 1e-6:
+        problems.append(f"PSM took {supply_v:g} V for {ANALOG}, not {SUPPLY_V:g} V")
+
+    # The grid must be fed at the block pin alone. Without one PSM places bumps of its own and passes.
+    if not sources:
+        problems.append(f"no voltage source on {ANALOG}")
+    for layer, x, y in sources:
+        if not any(layer == pin_layer and contains(box, (x, y, x, y)) for pin_layer, box in bpins):
+            problems.append(f"source at {microns(block, (x, y))} um on {layer} is not on a block pin of {ANALOG}")
+    drawn = sum(amperes for pin, amperes in sinks)
+    strangers = sorted({pin for pin, amperes in sinks if not (pin or "").startswith(f"{PLL}/")})
+    if strangers:
+        problems.append(f"current drawn at {', '.join(strangers[:LISTED])}")
+    if abs(drawn * 1e3 - current_ma) > 1e-3 * current_ma:
+        problems.append(f"the sinks draw {drawn * 1e3:g} mA, not {current_ma:g} mA")
+
+    drop_mv = 1e3 * max(worst_v, max(SUPPLY_V - volts for volts in pin_v))
+    percent = 100.0 * drop_mv / (1e3 * SUPPLY_V)
+    limit_mv = IR_LIMIT_PCT / 100.0 * SUPPLY_V * 1e3
+    if drop_mv > limit_mv:
+        problems.append(f"over the limit of {limit_mv:g} mV")
+    points = ", ".join(f"{microns(block, (x, y))} on {layer}" for layer, x, y in sources[:LISTED]) or "nowhere"
+    report.item("ir", not problems,
+                f"{drop_mv:.3f} mV ({percent:.3f}% of {SUPPLY_V:g} V) at {PLL}/{ANALOG_PIN} drawing {drawn * 1e3:g} mA, "
+                f"limit {limit_mv:g} mV ({IR_LIMIT_PCT:g}%); fed at {points}"
+                + (": " + "; ".join(problems) if problems else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default=DEFAULT_DATABASE)
     parser.add_argument("--geometry-only", action="store_true",
                         help="report the IR drop on VDDA as not run without failing on it")
+    parser.add_argument("--current-ma", type=float, default=CURRENT_MA, help="current drawn by the PLL on VDDA")
+    parser.add_argument("--work", type=Path, default=Path(DEFAULT_WORK), help="folder for PSM's script, log and results")
     args = parser.parse_args()
     report = Report()
     block = None
@@ -329,12 +463,19 @@ def main():
         except Exception as error:  # A check that can't run fails.
             report.item("check", False, f"could not run: {error!r}")
 
-    # IR on VDDA needs the routed grid and the PLL's 4 mA, against the specification's limit of 2%.
-    report.not_run("ir", not args.geometry_only,
-                   f"static IR on {ANALOG} at 4 mA against 2% is not computed by this script"
-                   + (" (left out by --geometry-only)" if args.geometry_only else ""))
+    if args.geometry_only:
+        report.not_run("ir", False, f"static IR on {ANALOG} left out by --geometry-only")
+    elif block is None:
+        report.not_run("ir", True, f"static IR on {ANALOG} needs an ecf_top database")
+    else:
+        try:
+            check_ir(block, args.database, args.work, args.current_ma, report)
+        except Exception as error:  # A check that can't run fails.
+            report.item("ir", False, f"could not run: {error!r}")
 
     scope = " (geometry only)" if args.geometry_only else ""
+    if args.current_ma != CURRENT_MA and not args.geometry_only:
+        scope += f" at {args.current_ma:g} mA"
     print(f"{'KEEPOUT PASS' if not report.failures else 'KEEPOUT FAIL'} {args.database}{scope}, {report.failures} failed")
     return report.failures
 
