@@ -160,7 +160,7 @@ band-route: $(BAND)/5_2_route.odb
 band-final: $(BAND)/6_final.gds
 
 # BAND ABSTRACT
-# The top reads the placed band as a LEF and one Liberty view a corner, each written in a session of its own.
+# The top reads the routed band as a LEF and one Liberty view a corner, each written in a session of its own.
 BAND_ABSTRACT_SOURCE := 6_final
 BAND_VIEWS := $(foreach corner,slow fast typ,$(BAND)/abstract/ecf_band_$(corner).lib)
 
@@ -277,15 +277,52 @@ picture: $(BAND)/3_place.odb
 
 # OWN CHECKS
 # The project's own checks beside sign-off. The keep-out check reads the latest top database.
-.PHONY: four-state keepout
+.PHONY: four-state keepout keepout-final targets-final
 four-state:
 	python3 scripts/four_state.py
 
 keepout: $(TOP)/3_place.odb
 	openroad -python -no_init -exit scripts/pll_keepout.py $(TOP)/3_place.odb --geometry-only
 
+keepout-final: $(TOP)/6_final.odb
+	openroad -python -no_init -exit scripts/pll_keepout.py $(TOP)/6_final.odb --work $(TOP)/reports/pll_ir
+
+targets-final: $(BAND)/6_final.odb
+	openroad -python -no_init -exit scripts/check_targets.py $(BAND)/6_final.odb --stage final \
+	  --signoff-report build/signoff/ecf_band/report.json
+
 # Scan shift through every chain of the placed netlists.
-.PHONY: scan-shift
+.PHONY: scan-shift scan-shift-final
 scan-shift: $(BAND)/3_place.odb $(TOP)/3_place.odb
 	python3 scripts/scan_shift.py --level ecf_band
 	python3 scripts/scan_shift.py --level ecf_top
+
+scan-shift-final: $(BAND)/6_final.odb $(TOP)/6_final.odb
+	python3 scripts/scan_shift.py --level ecf_band --netlist $(BAND)/6_final.logic.v --out build/scan/final/ecf_band
+	python3 scripts/scan_shift.py --level ecf_top --netlist $(TOP)/6_final.logic.v \
+	  --band-netlist $(BAND)/6_final.logic.v --out build/scan/final/ecf_top
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command on each, whole, and the project's own checks.
+# Each step's verdict goes to build/signoff/summary.txt, and make fails at the end if any step failed.
+SIGNOFF_JOBS := 8
+SUMMARY := build/signoff/summary.txt
+OWN_CHECKS := four-state scan-shift-final keepout-final targets-final flat-timing clock-tree
+
+.PHONY: signoff signoff-band signoff-top $(addprefix own-,$(OWN_CHECKS))
+signoff: band-final band-abstract top-final
+	@mkdir -p build/signoff
+	@: > $(SUMMARY)
+	-@$(MAKE) --no-print-directory signoff-band
+	-@$(MAKE) --no-print-directory signoff-top
+	-@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory own-$$check; done
+	@cat $(SUMMARY)
+	@! grep -v ' PASS$$' $(SUMMARY)
+
+signoff-band signoff-top: signoff-%:
+	@name=ecf_$*; signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) > build/signoff/$$name.out 2>&1; \
+	  echo "$$name $$(tail -n 1 build/signoff/$$name.out | awk '{print $$2}')" >> $(SUMMARY)
+
+$(addprefix own-,$(OWN_CHECKS)): own-%:
+	@if $(MAKE) --no-print-directory $* > build/signoff/$*.out 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$* $$result" >> $(SUMMARY)

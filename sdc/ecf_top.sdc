@@ -152,8 +152,9 @@ set_max_delay $ref_period -ignore_clock_latency -from [get_ports {core_rst_n ref
 
 # The band view gives its reset pins setup checks, and the timer counts such an endpoint as timed only on a
 # clocked path. A zero input delay on ref_clk gives the reset pins one, and the bounds above still govern.
-set_input_delay {*}$ref_outside -max 0.0 [get_ports {core_rst_n ref_rst_n}]
-set_input_delay {*}$ref_outside -min 0.0 [get_ports {core_rst_n ref_rst_n}]
+# It names no reference pin, so that the tree's latency does not enter a bound that ignores it.
+set_input_delay -clock ref_clk -max 0.0 [get_ports {core_rst_n ref_rst_n}]
+set_input_delay -clock ref_clk -min 0.0 [get_ports {core_rst_n ref_rst_n}]
 
 # PLL
 # The divider pins change only while the PLL is held in reset, because PLL_CTRL.RESET gates every divider

@@ -1,6 +1,7 @@
 set top ecf_top
 set sram_masters {}
-set band_views build/ecf_band/abstract
+# A trial top may read the band's views from an earlier stage in BAND_VIEWS.
+set band_views [expr {[info exists ::env(BAND_VIEWS)] ? $::env(BAND_VIEWS) : "build/ecf_band/abstract"}]
 set block_lefs [list $band_views/ecf_band.lef views/ecf_pll/ecf_pll.lef]
 set sdc_files [list $::env(SDC)]
 set supply_nets {VDD VSS VDDA}

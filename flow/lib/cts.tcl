@@ -39,6 +39,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 remove_rebuffer_chains
+# Hold repair takes the shortest delay cell. On the band's port registers the hold window at the fast
+# corner is narrower than what the longer cells add at the slow corner, where the pin budget has no room.
+set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,8 @@ source flow/lib/checks.tcl
 set clock_tree_built 1
 load_stage 4_cts {slow fast}
 set_dont_use $kit_dont_use
+# As in the tree's hold repair, the shortest delay cell only.
+set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
