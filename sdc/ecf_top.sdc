@@ -1,6 +1,6 @@
 # MODE
 # A sign-off mode file sets ecf_mode and then reads this file. The flow reads it alone and gets the
-# functional clocks with test_mode and scan_en left free, so that repair also sees the shift paths.
+# functional clocks with scan_en left free, so that repair also sees the shift paths.
 if {![info exists ecf_mode]} {
   set ecf_mode flow
 }
@@ -51,8 +51,10 @@ switch $ecf_mode {
     set_case_analysis 1 [get_ports scan_en]
   }
   flow {
-    # The flow times the PLL clock and leaves only the test pins free.
+    # The flow times the PLL clock and leaves scan_en free. A free test_mode would also pass ref_clk through
+    # the clock mux into the core domain, where its bounded crossings read several nanoseconds short.
     set_case_analysis 0 [get_ports pll_bypass]
+    set_case_analysis 0 [get_ports test_mode]
   }
 }
 
@@ -119,18 +121,13 @@ if {$ecf_mode in {shift flow}} {
 }
 
 if {$ecf_mode eq "flow"} {
-  set_input_delay {*}$ref_outside -max 20.0 [get_ports {test_mode scan_en}]
-  set_input_delay {*}$ref_outside -min 0.0 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$ref_outside -max 20.0 [get_ports scan_en]
+  set_input_delay {*}$ref_outside -min 0.0 [get_ports scan_en]
 
-  # The flow times the shift paths on the functional clocks, where test pins and scan data cross from ref_clk
+  # The flow times the shift paths on the functional clocks, where scan_en and scan data cross from ref_clk
   # into core registers. This bound takes the place of the crossing bound on those paths, so that they keep
   # their shift budget.
-  set_max_delay $ref_period -ignore_clock_latency -from [get_ports {scan_in[*] test_mode scan_en}]
-
-  # The free test_mode also reaches the clock mux select, and through it the driver of core_clk_out, where
-  # the bound above reads some 30 ns short before the tree. test_mode is static and changes only while both
-  # resets are asserted, so that path is false. pll_bypass, the other select input, is held here.
-  set_false_path -from [get_ports test_mode] -through [get_pins u_clk_mux/u_mux/S]
+  set_max_delay $ref_period -ignore_clock_latency -from [get_ports {scan_in[*] scan_en}]
 
   # core_clk_out is the source of the forwarded clock, so no data path ends at it, but the flow's check lists
   # every output without a delay. A zero delay on its master clock marks the port and times nothing.

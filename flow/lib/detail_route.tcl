@@ -12,9 +12,7 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $report_dir/5_2_route.drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -save_guide_updates -verbose 1
+detailed_route -output_drc $report_dir/5_2_route.drc.rpt -save_guide_updates -verbose 1
 save_stage 5_2_route
 set report [open $report_dir/5_2_route.drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $report]]
