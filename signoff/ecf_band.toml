@@ -132,10 +132,13 @@ reason = "the held counters change only after the acknowledge, and the ring side
 
 # BAND BENCH
 # The top's bench sees only flow words, which the solver's normalization makes blind to the last bit of the
-# line and window sums. This bench checks every covariance beat at the band's own link.
+# line and window sums. This bench checks every covariance beat at the band's own link. It also drives the
+# eigenvector link, so it alone can hold eigenvectors back until the wait counters saturate, and send vectors
+# long enough to saturate the residual, which the solver's unit vectors never do.
 [[extra_bench]]
 top = "ecf_band_tb"
 files = ["tb/ecf_band_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=spread", "+test=shifts +seed=2", "+test=tissue +seed=3", "+test=stall +seed=4",
-            "+test=backlog +seed=5", "+test=restart +seed=6"]
+            "+test=backlog +seed=5", "+test=restart +seed=6", "+test=late +seed=7", "+test=shifts +seed=8 +lines=4",
+            "+test=saturate +seed=9"]

@@ -17,6 +17,8 @@ module ecf_band_tb;
   localparam int OFFER_LIMIT    = 128;    // cycles from a window's close to cov_valid, in runs without stalls
   localparam int HOLD_LIMIT     = 64;     // longest sample hold that the pixel rate alone explains
   localparam int IDLE_LIMIT     = 12000;  // cycles without any transfer before the watchdog fires
+  localparam int LATE_DELAY     = 69000;  // past the 65,535 at which EIG_WAIT_MAX and STALLS saturate
+  localparam int COUNTER_MAX    = 65535;
   localparam int LONG_RESET     = 24;     // ref_clk cycles, beyond the 16 by which a counter read may lag
   localparam int LINES_WIDE     = 69;     // bit 6 set, and no run completes such a frame
 
@@ -127,6 +129,10 @@ module ecf_band_tb;
   int    delay_max;
   bit    delay_alternate;      // even windows wait delay_max, odd ones delay_min
   bit    stall_free;           // the run is built so that the interlock never holds the lane
+  int    late_windows;         // the first windows, answered LATE_DELAY cycles after their last sample
+  int    idle_limit;
+  int    lines_written;        // LINES as written in place of the case's, or -1
+  bit    own_samples;          // the bench's own samples and eigenvectors, with the flow computed here
 
   // CASE
   string case_name;
@@ -194,6 +200,94 @@ module ecf_band_tb;
     note($sformatf("case band_%s: LINES %0d, RANK %0d, FLOW_SHIFT %0d, %0d frames, %0d windows, %0d beats",
                    name, case_lines, case_rank, case_shift, case_frames, case_windows, case_beats));
   endtask
+
+  // OWN SAMPLES
+  // Full-scale random samples, and two orthogonal eigenvectors with every part at +1 or -1, so of length
+  // 2 sqrt(2) where the solver's have length 1. The residual then saturates in about half of its parts. The
+  // flow follows the specification's projection formulas, with the covariance left unchecked. FLOW_SHIFT 22
+  // keeps the largest power, 2^37, below the flow limit, so that every flow word shows the residual.
+  task automatic make_own_samples();
+    for (int i = 0; i < case_beats; i++)
+      samp_memory[i] = {1'b0, $urandom};
+    case_shift = 22;
+  endtask
+
+  function automatic logic [31:0] own_element(input int vector, input int element);
+    return (vector == 1 && element % 2 == 1) ? 32'h8000_8000 : 32'h7FFF_7FFF;
+  endfunction
+
+  function automatic longint part(input logic [15:0] value);
+    return longint'($signed(value));
+  endfunction
+
+  function automatic longint round15(input longint value);
+    return (value + 64'sd16384) >>> 15;
+  endfunction
+
+  function automatic longint saturate(input longint value, input int bits);
+    longint high;
+    high = (64'sd1 <<< (bits - 1)) - 64'sd1;
+    if (value > high)
+      return high;
+    if (value < -high - 64'sd1)
+      return -high - 64'sd1;
+    return value;
+  endfunction
+
+  function automatic logic [15:0] own_flow(input longint word);
+    int          window;
+    int          center;
+    int          rank;
+    logic [31:0] beat;
+    logic [31:0] element;
+    longint      x_re [4];
+    longint      x_im [4];
+    longint      c_re [2];
+    longint      c_im [2];
+    longint      sum_re;
+    longint      sum_im;
+    longint      y_re;
+    longint      y_im;
+    longint      power;
+    window = int'(word / PIXELS);
+    center = (window / (frame_lines - 4)) * frame_lines + 2 + window % (frame_lines - 4);
+    rank   = (case_rank & 3) == 1 ? 1 : 2;
+    for (int i = 0; i < 4; i++) begin
+      beat    = samp_memory[center * BEATS_PER_LINE + int'(word % PIXELS) * 4 + i][31:0];
+      x_re[i] = part(beat[31:16]);
+      x_im[i] = part(beat[15:0]);
+    end
+
+    // coefficients
+    for (int k = 0; k < rank; k++) begin
+      sum_re = 0;
+      sum_im = 0;
+      for (int i = 0; i < 4; i++) begin
+        element = own_element(k, i);
+        sum_re += part(element[31:16]) * x_re[i] + part(element[15:0]) * x_im[i];
+        sum_im += part(element[31:16]) * x_im[i] - part(element[15:0]) * x_re[i];
+      end
+      c_re[k] = saturate(round15(sum_re), 20);
+      c_im[k] = saturate(round15(sum_im), 20);
+    end
+
+    // residual and power
+    power = 0;
+    for (int i = 0; i < 4; i++) begin
+      sum_re = 0;
+      sum_im = 0;
+      for (int k = 0; k < rank; k++) begin
+        element = own_element(k, i);
+        sum_re += part(element[31:16]) * c_re[k] - part(element[15:0]) * c_im[k];
+        sum_im += part(element[31:16]) * c_im[k] + part(element[15:0]) * c_re[k];
+      end
+      y_re  = saturate(x_re[i] - round15(sum_re), 18);
+      y_im  = saturate(x_im[i] - round15(sum_im), 18);
+      power += y_re * y_re + y_im * y_im;
+    end
+    power = power >>> case_shift;
+    return power > 64'sd65535 ? 16'hFFFF : power[15:0];
+  endfunction
 
   // TRAFFIC STATE
   bit     armed;               // lane and link agents run
@@ -273,6 +367,7 @@ module ecf_band_tb;
     int    window;
     int    beat;
     longint start;
+    logic [15:0] expected_flow;
     core_cycle++;
 
     // RESET STATE
@@ -307,6 +402,8 @@ module ecf_band_tb;
           close_cycle[windows_closed] = core_cycle;
           delay_of[windows_closed]    = delay_alternate ? (windows_closed % 2 == 0 ? delay_max : delay_min)
                                                         : $urandom_range(delay_max, delay_min);
+          if (windows_closed < late_windows)
+            delay_of[windows_closed] = LATE_DELAY;
           windows_closed++;
         end
       end
@@ -329,7 +426,7 @@ module ecf_band_tb;
         if (window >= windows_closed)
           fail($sformatf("covariance beat %0d of window %0d, but only %0d windows have closed", beat, window,
                          windows_closed));
-        if (cov_data !== cov_memory[cov_taken][31:0])
+        if (!own_samples && cov_data !== cov_memory[cov_taken][31:0])
           fail($sformatf("window %0d covariance beat %0d: cov_data %08x, expected %08x", window, beat, cov_data,
                          cov_memory[cov_taken][31:0]));
         cov_taken++;
@@ -371,9 +468,10 @@ module ecf_band_tb;
       if (flow_valid && flow_ready) begin
         if (words_taken >= case_flows)
           fail($sformatf("flow word %04x beyond the %0d words of the case", flow_data, case_flows));
-        if (flow_data !== flow_memory[words_taken][15:0])
+        expected_flow = own_samples ? own_flow(words_taken) : flow_memory[words_taken][15:0];
+        if (flow_data !== expected_flow)
           fail($sformatf("flow word %0d (window %0d, pixel %0d): flow_data %04x, expected %04x", words_taken,
-                         words_taken / PIXELS, words_taken % PIXELS, flow_data, flow_memory[words_taken][15:0]));
+                         words_taken / PIXELS, words_taken % PIXELS, flow_data, expected_flow));
         words_taken++;
         last_progress = core_cycle;
       end
@@ -381,8 +479,8 @@ module ecf_band_tb;
       flow_pending_data = flow_data;
 
       // WATCHDOG
-      if (!traffic_done() && core_cycle - last_progress > IDLE_LIMIT)
-        fail($sformatf("no transfer for %0d core cycles (%s)", IDLE_LIMIT, progress()));
+      if (!traffic_done() && core_cycle - last_progress > idle_limit)
+        fail($sformatf("no transfer for %0d core cycles (%s)", idle_limit, progress()));
     end else begin
       flow_pending = 1'b0;
     end
@@ -458,7 +556,8 @@ module ecf_band_tb;
       if (eig_valid) begin
         if (eig_ready !== 1'b1)
           fail($sformatf("eig_ready low with window %0d's eigenvector beat %0d to send", eig_window, eig_beat));
-        eig_data = eig_memory[eig_window * EIG_BEATS + eig_beat][31:0];
+        eig_data = own_samples ? own_element(eig_beat / 4, eig_beat % 4)
+                               : eig_memory[eig_window * EIG_BEATS + eig_beat][31:0];
         eig_beat++;
       end
     end
@@ -675,8 +774,14 @@ module ecf_band_tb;
     note($sformatf("cov_valid rose at most %0d cycles after a window closed and the link was free", offer_longest + 1));
   endtask
 
+  // Both counters saturate, so a count beyond COUNTER_MAX must read as COUNTER_MAX.
+  function automatic longint saturated(input longint count);
+    return count > COUNTER_MAX ? COUNTER_MAX : count;
+  endfunction
+
   task automatic check_counters();
     logic [15:0] value;
+    longint      expected;
     repeat (20) @(negedge ref_clk);
     expect_register(STATUS, 16'h0001, "core running");
     expect_register(FRAMES, 16'(case_frames), "FRAMES");
@@ -692,15 +797,17 @@ module ecf_band_tb;
     end else begin
       if (longint'(value) > ready_low_cycles + HOLD_LIMIT)
         fail($sformatf("STALLS %0d, but samp_ready was low in only %0d cycles", value, ready_low_cycles));
-      if (hold_longest > HOLD_LIMIT && longint'(value) < hold_longest - HOLD_LIMIT)
+      if (hold_longest > HOLD_LIMIT && longint'(value) < saturated(hold_longest - HOLD_LIMIT))
         fail($sformatf("STALLS %0d, but the sample lane was held for %0d cycles in one stretch", value,
                        hold_longest));
     end
 
     read_register(EIG_WAIT_MAX, 1'b1, value);
     note($sformatf("EIG_WAIT_MAX %0d, bench count %0d", value, wait_max));
-    if (longint'(value) > wait_max + WAIT_TOLERANCE || longint'(value) + WAIT_TOLERANCE < wait_max)
-      fail($sformatf("EIG_WAIT_MAX %0d, expected %0d within %0d cycles", value, wait_max, WAIT_TOLERANCE));
+    expected = saturated(wait_max);
+    if (longint'(value) > expected + WAIT_TOLERANCE || longint'(value) + WAIT_TOLERANCE < expected
+        || (wait_max > COUNTER_MAX + WAIT_TOLERANCE && value !== 16'hFFFF))
+      fail($sformatf("EIG_WAIT_MAX %0d, expected %0d within %0d cycles", value, expected, WAIT_TOLERANCE));
   endtask
 
   // RUNS
@@ -715,6 +822,9 @@ module ecf_band_tb;
     delay_max          = 400;
     delay_alternate    = 1'b0;
     stall_free         = 1'b1;
+    late_windows       = 0;
+    idle_limit         = IDLE_LIMIT;
+    own_samples        = 1'b0;
     case (name)
       "spread": begin
       end
@@ -750,12 +860,32 @@ module ecf_band_tb;
         cov_ready_percent  = 50;
         delay_max          = 1000;
       end
+      // The first two windows of band_spread are answered late enough for EIG_WAIT_MAX and STALLS to
+      // saturate. The second closes while the first still waits, so two windows wait at once, and the next
+      // frame's first line then waits in the interlock.
+      "late": begin
+        late_windows       = 2;
+        idle_limit         = LATE_DELAY + 4000;
+        stall_free         = 1'b0;
+      end
+      // band_spread's geometry and RANK, with the bench's own samples and eigenvectors
+      "saturate": begin
+        own_samples        = 1'b1;
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   task automatic run_case(input string name, input bit ring_reset);
     load_case(name);
+    if (lines_written >= 0) begin
+      if (effective_lines(lines_written) != frame_lines)
+        fail($sformatf("LINES %0d does not run band_%s, which has %0d lines per frame", lines_written, name,
+                       frame_lines));
+      case_lines = lines_written;
+    end
+    if (own_samples)
+      make_own_samples();
     configure();
     release_core();
     if (ring_reset)
@@ -911,16 +1041,24 @@ module ecf_band_tb;
       test_name = "spread";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("lines=%d", lines_written))
+      lines_written = -1;
     unused = $urandom(seed);
     settings(test_name);
+    if (test_name == "restart" && lines_written >= 0)
+      fail("restart writes its own LINES values, so +lines does not apply");
     note($sformatf("test %s, seed %0d, ref_clk %0.3f ns, core_clk 8.695 ns", test_name, seed, ref_period));
 
     power_up();
     ring_extras();
     if (test_name == "restart")
       run_restart();
+    else if (test_name == "stall")
+      run_case("long", 1'b1);
+    else if (test_name inside {"backlog", "late", "saturate"})
+      run_case("spread", 1'b0);
     else
-      run_case(test_name == "stall" ? "long" : test_name == "backlog" ? "spread" : test_name, test_name == "stall");
+      run_case(test_name, 1'b0);
     counters_across_reset(seed % 3, 1'b0);
     if (test_name == "restart")
       test_mode_resets();
