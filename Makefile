@@ -304,6 +304,26 @@ scan-shift-final: $(BAND)/6_final.odb $(TOP)/6_final.odb
 	python3 scripts/scan_shift.py --level ecf_top --netlist $(TOP)/6_final.logic.v \
 	  --band-netlist $(BAND)/6_final.logic.v --out build/scan/final/ecf_top
 
+# FLAT TIMING AND CLOCK TREES
+# Both read the final netlists and parasitics that sign-off writes under build/signoff for each level.
+FLAT := build/flat
+FLAT_CORNERS := slow fast
+FLAT_MODES := func bypass shift
+STA := sta -no_init -no_splash -threads 4 -exit
+
+.PHONY: flat-timing clock-tree
+flat-timing:
+	@mkdir -p $(FLAT)
+	@failed=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  ECF_CORNER=$$corner ECF_MODE=$$mode $(STA) scripts/flat_timing.tcl | tee $(FLAT)/flat_$${corner}_$$mode.log \
+	  || failed=1; done; done; exit $$failed
+
+clock-tree:
+	@mkdir -p $(FLAT)
+	@failed=0; for corner in $(FLAT_CORNERS); do for level in ecf_band ecf_top flat; do \
+	  ECF_CORNER=$$corner ECF_LEVEL=$$level $(STA) scripts/clock_tree.tcl | tee $(FLAT)/tree_$${level}_$$corner.log \
+	  || failed=1; done; done; exit $$failed
+
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, whole, and the project's own checks.
 # Each step's verdict goes to build/signoff/summary.txt, and make fails at the end if any step failed.

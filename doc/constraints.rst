@@ -16,7 +16,7 @@ Each level has one constraint file and a small file per sign-off mode, which nam
    * - file
      - read by
    * - ``sdc/ecf_band.sdc``, ``sdc/ecf_top.sdc``
-     - the flow, alone (functional clocks, ``test_mode`` and ``scan_en`` free)
+     - the flow, alone (functional clocks, ``scan_en`` free, and ``test_mode`` too in the band)
    * - ``sdc/ecf_band_func.sdc``, ``_bypass``, ``_shift``
      - sign-off of the band, one mode each
    * - ``sdc/ecf_top_func.sdc``, ``_bypass``, ``_shift``
@@ -30,8 +30,10 @@ ports undriven, because the view would otherwise count that driver into every ar
 Modes
 -----
 
-The sign-off modes hold the mode pins by case analysis. The flow holds only ``pll_bypass``, so that the
-shift paths are timed and repaired together with the functional ones.
+The sign-off modes hold the mode pins by case analysis. The flow leaves ``scan_en`` free, so that the
+shift paths are timed and repaired together with the functional ones. The band's flow leaves ``test_mode``
+free as well. The top's flow holds it low, because a free ``test_mode`` passes ``ref_clk`` through the clock
+mux into the core domain, where the bounded crossings out of the band views read up to 3.8 ns short.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +64,7 @@ shift paths are timed and repaired together with the functional ones.
      - ``ref_clk`` 40 ns, ``core_clk`` 40 ns
    * - flow
      - 0
-     - free
+     - 0 (top), free (band)
      - free
      - ``ref_clk``, ``core_clk``
      - ``ref_clk``, ``core_clk``
@@ -107,7 +109,9 @@ take the core clock of the mode, which is ``ref_clk`` in ``bypass`` and ``shift`
 
 The reset pins are asynchronous, and their zero delay on ``ref_clk`` carries no budget. The band view gives
 the bands' reset pins setup checks, and the timer counts such an endpoint as timed only on a path from a
-clocked start point. The reset bounds under Exceptions govern every path from these pins.
+clocked start point. The reset bounds under Exceptions govern every path from these pins. The delay names no
+reference pin, because the top's tree latency of some 5 ns would otherwise enter bounds that ignore clock
+latency.
 
 A band port has 1.5 ns inside the band, from the mean clock arrival to the pin register's data pin or from
 its clock to the output pin. ``flow_ready`` and ``cov_ready`` reach the output registers' enables through
@@ -231,13 +235,6 @@ reason written beside it in the SDC too.
      - Scan data moves only in ``shift``, where the ports are timed against ``ref_clk``. Elsewhere they belong
        to no clock and are kept bounded. A synthesized netlist has no chains yet, so the bound is set only
        where ``scan_in`` reaches a register.
-   * - ``set_false_path`` from ``test_mode`` through ``u_clk_mux/u_mux/S``
-     - top, flow only
-     - The free ``test_mode`` reaches the clock mux select and through it the driver of ``core_clk_out``.
-       Before the tree the mux drives some 1,200 clock pins unbuffered, and the flow's 40 ns bound on the test
-       pins read 31 ns short there. The mode pins are static and change only while both resets are asserted,
-       so the path is false. ``pll_bypass`` is held in the flow and in every sign-off mode, as is
-       ``test_mode`` in sign-off, so the exception is read only in the flow, the one place where it matches.
    * - ``create_clock`` on ``u_pll/CLK_OUT``
      - top, ``func``
      - The PLL output is the root of the core clock.
@@ -249,11 +246,11 @@ Flow use
 --------
 
 The flow reads ``sdc/ecf_band.sdc`` or ``sdc/ecf_top.sdc`` alone. The functional clocks stand, and
-``test_mode`` and ``scan_en`` are free, so the shift paths between registers of one clock get hold repair.
-The free test pins then take an input delay of 20 ns on ``ref_clk``, and ``scan_in`` and ``scan_out`` their
-shift budgets. Those paths cross from ``ref_clk`` into core registers, so a 40 ns bound from these ports
-takes the place of the crossing bound there. At the top the free ``test_mode`` leaves the clock mux live, so
-the core registers see both clocks in the flow. Sign-off times each mode with the mux held.
+``scan_en`` is free (in the band ``test_mode`` too), so the shift paths between registers of one clock get
+hold repair. The free test pins then take an input delay of 20 ns on ``ref_clk``, and ``scan_in`` and
+``scan_out`` their shift budgets. Those paths cross from ``ref_clk`` into core registers, so a 40 ns bound
+from these ports takes the place of the crossing bound there. The top's flow holds ``test_mode`` low, so
+the clock mux passes only the PLL clock, as in ``func``.
 
 The flow also gives ``core_clk_out`` a zero output delay on its master clock. No data path ends at the
 source of a generated clock, so the delay times nothing, and it only keeps the port off the flow's list of

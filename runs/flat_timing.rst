@@ -1,0 +1,272 @@
+Flat timing and clock trees across both levels
+==============================================
+
+``scripts/flat_timing.tcl`` times ``ecf_top`` flat in OpenSTA, with the band's final netlist in
+``u_band0`` to ``u_band3``. It reads the top's SPEF and the band's SPEF once for each copy
+(``read_spef -path u_bandN``), one corner and one mode a session, with the top's SDC for that mode. It
+reports setup and hold WNS and TNS, writes the 20 worst paths of each to ``build/flat/CORNER/MODE/``,
+and holds every band port that has a budget in the band's limits to that budget.
+``scripts/clock_tree.tcl`` gives the latency and skew of ``core_clk`` and ``ref_clk`` at the register
+clock pins for the band alone, the top alone (the bands as their abstract) and flat. Both scripts read
+the files that sign-off writes for each level, ``build/signoff/NAME/layout/final.v`` and
+``build/signoff/NAME/parasitics/CORNER.spef``, where CORNER is ``slow_1p08V_125C`` or
+``fast_1p32V_m40C``. Both share ``scripts/levels.tcl``.
+
+A session fails on a missing file, on any message of the tool that is not listed as known, on a
+driver without parasitics, and on a line of the band's ``[[timing.port]]`` or ``[[timing.clock]]``
+tables that the script does not parse. Three kinds of message are known, and each is noted once:
+
+- the top SDC's bound on ``u_band*/cfg_rst_n`` and ``ref_rst_n`` names hierarchical pins, which are
+  not endpoints flat (Warning 1551)
+- ``u_pll/LOCK`` is no valid start point (Warning 1554), as the SDC says
+- no common period of ``core_clk`` and ``ref_clk`` in ``func`` (Warning 1010)
+
+Port budgets
+------------
+
+A budget is the period of the clock at the band's register less the largest delay outside that the
+band's limits allow for the port in that mode. The flat path is cut at the first or last leaf pin
+inside the copy, so the wire between the top's driver and the band counts outside. The inside time of
+an input is the data delay from that pin, the register's setup time, the setup uncertainty (0.3 ns from
+the band's limits) and the offset of the register's clock from the mean of the copy's registers on the
+same band clock pin. An output takes the launch clock's offset from that mean, the clock-to-output and
+data delay to the last inside pin, and the uncertainty. Clock arrivals are taken midway between early
+and late, as sign-off's helper (``/opt/signoff/sdc.tcl``) measures them.
+
+.. list-table:: Budgets inside the band
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - budget (ns)
+   * - ``samp_valid``, ``samp_data``, ``eig_valid``, ``eig_data`` in, ``samp_ready``, ``cov_valid``,
+       ``cov_data``, ``eig_ready``, ``flow_valid``, ``flow_data`` out
+     - all
+     - 1.5
+   * - ``flow_ready``, ``cov_ready``
+     - all
+     - 3.0
+   * - ``ring_in_valid``, ``ring_in_data``
+     - all
+     - 4.0
+   * - ``ring_out_valid``, ``ring_out_data``
+     - all
+     - 1.5
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - 1.5
+
+In ``bypass`` and ``shift`` both band clock pins carry ``ref_clk``, so the copy's registers are split
+by the clock pin whose fanout they are in, and each group has a mean of its own, as in the band's own
+check.
+
+Runs on the placed netlists
+---------------------------
+
+No level is routed yet, so there is no SPEF. We ran both scripts with ``ECF_PARASITICS=none`` on copies
+of ``build/ecf_band/4_cts.v`` (written 07:36) and ``build/ecf_top/3_place.v`` under
+``build/flat/dev/inputs``, for example::
+
+    ECF_CORNER=slow ECF_MODE=func ECF_PARASITICS=none ECF_BAND_NETLIST=build/flat/dev/inputs/4_cts.v \
+      ECF_TOP_NETLIST=build/flat/dev/inputs/3_place.v sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+
+The top has no clock tree at this stage. Its mux drives every top register, and the band pins, as one
+net, so the top's latencies and the hold figures below show that net and not a design. A session took
+105 to 132 s, most of it in reading the SDC, whose ``at_mean_arrival`` walks all 28,407 registers.
+
+.. list-table:: Flat slack without parasitics (ns)
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - hold TNS
+     - budget items failed
+   * - slow ``func``
+     - -0.165
+     - -0.717
+     - -1.466
+     - -720.2
+     - 0 of 16
+   * - slow ``bypass``
+     - 7.465
+     - 0
+     - -10.533
+     - -1816.0
+     - 0 of 16
+   * - slow ``shift``
+     - 7.465
+     - 0
+     - -10.533
+     - -1682.3
+     - 0 of 18
+   * - fast ``func``
+     - 2.926
+     - 0
+     - -0.676
+     - -357.5
+     - 0 of 16
+   * - fast ``bypass``
+     - 14.326
+     - 0
+     - -4.670
+     - -838.5
+     - 0 of 16
+   * - fast ``shift``
+     - 14.326
+     - 0
+     - -4.670
+     - -778.7
+     - 0 of 18
+
+To check the inside time we timed the same band netlist alone with its own ``func`` SDC and took
+budget less slack at each port. The flat figure is lower by 0.06 to 0.22 ns. That is the derate on the
+band's tree, which the band's own check counts and the flat figure leaves out: about 10% of the band's
+1.66 ns core insertion delay at inputs, 5% at outputs, and a third of that on the 0.58 ns ring tree.
+
+.. list-table:: Slow ``func``, worst copy, no parasitics (ns)
+   :header-rows: 1
+
+   * - port
+     - budget
+     - band alone
+     - flat
+   * - ``samp_data``
+     - 1.5
+     - 0.825
+     - 0.657
+   * - ``eig_data``
+     - 1.5
+     - 0.818
+     - 0.634
+   * - ``flow_ready``
+     - 3.0
+     - 2.342
+     - 2.176
+   * - ``cov_ready``
+     - 3.0
+     - 1.939
+     - 1.718
+   * - ``ring_in_data``
+     - 4.0
+     - 1.487
+     - 1.425
+   * - ``eig_ready``
+     - 1.5
+     - 1.127
+     - 1.033
+   * - ``cov_data``
+     - 1.5
+     - 0.950
+     - 0.856
+   * - ``ring_out_data``
+     - 1.5
+     - 0.825
+     - 0.741
+
+The flat hold misses in ``bypass`` and ``shift`` are band synchronizers such as
+``u_band0/u_ring/status_acknowledge_reg`` to ``u_band0/u_ring/u_acknowledge_sync.sync_stage1_reg``,
+between the band's two clock pins. Flat both pins carry ``ref_clk`` there, one through the clock mux
+and one straight, and the top's SDC has no crossing exception in those modes. In ``bypass`` the band's
+own SDC bounds these crossings with no hold check, so flat and band disagree on them. The size of the
+miss after the top's tree is built is open.
+
+.. list-table:: Clock latency and skew at register clock pins, no parasitics (ns)
+   :header-rows: 1
+
+   * - level, group
+     - clock
+     - slow mean
+     - slow skew
+     - fast mean
+     - fast skew
+   * - band alone
+     - ``core_clk``
+     - 1.657
+     - 0.531
+     - 0.726
+     - 0.237
+   * - band alone
+     - ``ref_clk``
+     - 0.577
+     - 0.018
+     - 0.254
+     - 0.009
+   * - flat, all 28,407
+     - ``core_clk``
+     - 10.512
+     - 3.258
+     - 4.631
+     - 1.367
+   * - flat, top's own 4,315
+     - ``core_clk``
+     - 9.303
+     - 2.536
+     - 4.153
+     - 1.084
+   * - flat, each band copy
+     - ``core_clk``
+     - 10.729
+     - 0.531
+     - 4.717
+     - 0.237
+
+The top alone read 47.5 ns of ``core_clk`` latency at slow, because the band abstract was written from
+the placed band and gives ``core_clk`` 3.94 pF. Neither limits file sets a goal on ``clock_latency_ns``
+or ``clock_skew_ns``, and sign-off gives both as figures only, so the script reports them without a
+verdict. No SDC sets ``set_max_transition``, so the slew of the clock tree is reported as not
+applicable. With a scratch SDC that adds ``set_max_transition -clock_path 0.3``, the band's ``core_clk``
+tree had 36 of 10,364 pins over the limit and the session failed, as it should.
+
+Reading SPEF
+------------
+
+To try the SPEF path before extraction exists, we wrote placement estimates with
+``estimate_parasitics -placement -spef_file`` from both databases and changed their divider to ``|``,
+as sign-off writes it. The flat session read all five files with no message and every driver of a net
+annotated. At a boundary net the top's driver saw both halves: ``input4188/X`` drives 0.0709 pF, the
+top's 0.0663 pF and the band's 0.0021 pF of wire and the band's input pin. These are estimates on an
+unrouted top, and no figure of that run is a result.
+
+Bad inputs
+----------
+
+Every case below ends with a ``FAIL`` line and exit code 1::
+
+    $ ECF_CORNER=slow ECF_MODE=func sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+    flat timing slow func
+    FAIL missing input build/signoff/ecf_band/layout/final.v
+
+    $ ECF_CORNER=slow ECF_MODE=func ECF_BAND_NETLIST=build/flat/dev/inputs/4_cts.v \
+        ECF_TOP_NETLIST=build/flat/dev/inputs/3_place.v sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl
+    flat timing slow func
+    netlist ecf_band build/flat/dev/inputs/4_cts.v
+    netlist ecf_top build/flat/dev/inputs/3_place.v
+    FAIL missing input build/signoff/ecf_top/parasitics/slow_1p08V_125C.spef
+
+    $ ECF_CORNER=slow ECF_LEVEL=ecf_band ECF_BAND_NETLIST=build/flat/dev/inputs/4_cts.v \
+        ECF_BAND_SPEF=build/flat/dev/ecf_top_est_bar.spef sta -no_init -no_splash -threads 4 -exit scripts/clock_tree.tcl
+    read_spef ecf_band: Warning 1650: build/flat/dev/ecf_top_est_bar.spef line 310, net clock_bypass not found.
+    FAIL read_spef ecf_band: 195697 unexpected messages
+
+The band was rebuilt while we worked, so a band SPEF estimated from the earlier ``4_cts.odb`` no longer
+matched ``4_cts.v``. The flat run stopped on it with ``FAIL read_spef u_band0: 41987 unexpected
+messages``. A placed top SPEF without the PLL's output net stopped with ``FAIL parasitics: 1 drivers not
+annotated, the first u_pll/CLK_OUT``.
+
+What this run does not show
+---------------------------
+
+- No figure above comes from extracted parasitics or a routed layout. Every session must be run again
+  on the sign-off outputs, and only that run counts.
+- The inside time leaves out the derate on the clock tree (0.06 to 0.22 ns on the placed band), which
+  only the band's own check holds. Hold budgets at the band ports (the 0 ns minimum delays) are not
+  compared, only flat hold slack.
+- Flat, the top's SDC ranks ``at_mean_arrival`` over all registers, the bands' included, so the top's
+  port delays count from a different mean than in the top's own sign-off.
+- The top's bound of one reference period on the bands' reset pins does not apply flat (Warning 1551),
+  so ``core_rst_n`` to the band's ring reset synchronizers is held to 8.695 ns instead of 40 ns. That is
+  tighter, and it met with 7.99 ns to spare here.
+- The goal branch of ``clock_tree.tcl`` was tried only outside a session, since neither limits file has
+  such a goal.
