@@ -34,6 +34,13 @@ proc stitch_scan {} {
   return [stitch_top_scan ref_clk core_clk]
 }
 
+# CLOCK TREE
+# Band clock pins fed apart from the tree, and the tree delayed to their registers' mean arrival.
+set balanced_blocks {ecf_band}
+set balanced_clocks {core_clk u_clk_mux/u_mux/X}
+
 # ROUTING
+# Hardened blocks whose pins get antenna diodes before routing.
+set antenna_blocks {ecf_band}
 # Global-route room kept free on each layer: Metal2 carries most pin access.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -9,6 +9,11 @@ load_stage 4_1_cts {slow fast}
 set_dont_use $kit_dont_use
 set_propagated_clock [all_clocks]
 
+# BLOCK CLOCK BALANCE
+if {[info exists balanced_blocks]} {
+  source flow/lib/balance.tcl
+}
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
@@ -17,6 +22,48 @@ remove_rebuffer_chains
 # corner is narrower than what the longer cells add at the slow corner, where the pin budget has no room.
 set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+
+# BLOCK PIN ANTENNAS
+# A hardened block's abstract states no antenna values, so the router can leave a long wire on a gate
+# inside the block, or on a gate that the block drives, with check_antennas clean. A diode goes beside
+# each input pin of the block, and beside each gate that one of its outputs drives.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  set name "block_antenna_$::diodes"
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode_master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+  incr ::diodes
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $antenna_blocks} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      add_diode $net [$box xMin] [$box yMin]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          add_diode $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "block pin antennas: $diodes diodes"
 detailed_placement
 check_placement -verbose
 global_connect
