@@ -141,7 +141,8 @@ ROUTE_LIB := flow/lib/global_route.tcl flow/lib/detail_route.tcl flow/lib/final.
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),4_cts,3_place,flow/lib/cts.tcl,flow/ecf_band/clock.tcl))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_1_grt,4_cts,flow/lib/global_route.tcl,))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
-$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),6_final,5_2_route,flow/lib/final.tcl,))
+$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_3_route,5_2_route,flow/lib/antenna_route.tcl,))
+$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),6_final,5_3_route,flow/lib/final.tcl,))
 
 # GDS
 # The kit's SRAM layouts hold empty bit-cell frames, which the streamer allows.
@@ -232,7 +233,8 @@ $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),4_1_cts,3_place,flow/lib/cts
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),4_cts,4_1_cts,flow/lib/cts_repair.tcl,))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_1_grt,4_cts,flow/lib/global_route.tcl,))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
-$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),6_final,5_2_route,flow/lib/final.tcl,))
+$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_3_route,5_2_route,flow/lib/antenna_route.tcl,))
+$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),6_final,5_3_route,flow/lib/final.tcl,))
 
 # The PLL is a black box with no layout of its own.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(BAND)/6_final.gds flow/bin/stream_gds.py
