@@ -32,7 +32,7 @@ build/kit/%.lib: $(KIT)/lib/%.lib
 	@mkdir -p $(@D)
 	@sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@.tmp
 	@grep -q 'max_capacitance : 0.064' $@.tmp
-	@mv $@.tmp $@
+	@mv $@.tmp.gds $@
 
 # SOURCES
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -101,7 +101,7 @@ $(BAND)/1_synth.v: $(BAND)/1_synth.sha
 	@$(RUN) $(BAND)/logs/1_synth.log env $(SYNTH_ENV) PARAMS="$(BAND_PARAMS)" WORK=$(BAND)/synth \
 	  OUT=$@.tmp $(YOSYS) -c flow/yosys/synth.tcl
 	@flow/bin/cell_count $(BAND)/synth/synth_stat.json ecf_band > $(BAND)/reports/1_synth.cells.txt
-	@mv $@.tmp $@
+	@mv $@.tmp.gds $@
 
 $(BAND)/2_floorplan.sha: $(BAND)/1_synth.v $(SRAM_VIEWS) FORCE
 	@$(STAMP) $@ $< $(BAND_INPUTS) flow/lib/floorplan.tcl flow/ecf_band/floorplan.tcl \
@@ -153,9 +153,9 @@ SRAM_EMPTY := 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_e
 STREAM := $(PYTHON_EXE) flow/bin/stream_gds.py
 
 $(BAND)/6_final.gds: $(BAND)/6_final.odb flow/bin/stream_gds.py
-	@$(RUN) $(BAND)/logs/6_gds.log $(STREAM) --def $(BAND)/6_final.def --top ecf_band --out $@.tmp \
+	@$(RUN) $(BAND)/logs/6_gds.log $(STREAM) --def $(BAND)/6_final.def --top ecf_band --out $@.tmp.gds \
 	  --lef $(KIT_LEFS) $(SRAM_LEFS) --gds $(KIT)/gds/sg13g2_stdcell.gds $(SRAM_GDS) --allow-empty $(SRAM_EMPTY)
-	@mv $@.tmp $@
+	@mv $@.tmp.gds $@
 
 band-route: $(BAND)/5_2_route.odb
 band-final: $(BAND)/6_final.gds
@@ -204,7 +204,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha
 	@$(RUN) $(TOP)/logs/1_synth.log env $(TOP_SYNTH_ENV) PARAMS="" WORK=$(TOP)/synth OUT=$@.tmp \
 	  $(YOSYS) -c flow/yosys/synth.tcl
 	@flow/bin/cell_count $(TOP)/synth/synth_stat.json ecf_top > $(TOP)/reports/1_synth.cells.txt
-	@mv $@.tmp $@
+	@mv $@.tmp.gds $@
 
 $(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(TOP_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TOP_INPUTS) flow/lib/floorplan.tcl flow/ecf_top/floorplan.tcl \
@@ -230,7 +230,7 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sha
 
 # The top builds its tree and repairs in separate sessions (flow/lib/cts_repair.tcl says why).
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),4_1_cts,3_place,flow/lib/cts_tree.tcl,flow/ecf_top/clock.tcl))
-$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),4_cts,4_1_cts,flow/lib/cts_repair.tcl,))
+$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),4_cts,4_1_cts,flow/lib/cts_repair.tcl,flow/lib/balance.tcl flow/lib/gate_balance.tcl flow/lib/clock_fanout.tcl))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_1_grt,4_cts,flow/lib/global_route.tcl,))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_3_route,5_2_route,flow/lib/antenna_route.tcl,))
@@ -238,10 +238,10 @@ $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),6_final,5_3_route,flow/lib/f
 
 # The PLL is a black box with no layout of its own.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(BAND)/6_final.gds flow/bin/stream_gds.py
-	@$(RUN) $(TOP)/logs/6_gds.log $(STREAM) --def $(TOP)/6_final.def --top ecf_top --out $@.tmp \
+	@$(RUN) $(TOP)/logs/6_gds.log $(STREAM) --def $(TOP)/6_final.def --top ecf_top --out $@.tmp.gds \
 	  --lef $(KIT_LEFS) $(BAND)/abstract/ecf_band.lef views/ecf_pll/ecf_pll.lef \
 	  --gds $(KIT)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(BAND)/6_final.gds --allow-empty 'ecf_pll$$'
-	@mv $@.tmp $@
+	@mv $@.tmp.gds $@
 
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.gds

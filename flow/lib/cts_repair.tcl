@@ -9,22 +9,16 @@ load_stage 4_1_cts {slow fast}
 set_dont_use $kit_dont_use
 set_propagated_clock [all_clocks]
 
-# BLOCK CLOCK BALANCE
+# CLOCK FANOUT
+source flow/lib/clock_fanout.tcl
+split_clock_fanout 8 sg13g2_buf_16
+detailed_placement
+
+# CLOCK BALANCE
 if {[info exists balanced_blocks]} {
   source flow/lib/balance.tcl
+  source flow/lib/gate_balance.tcl
 }
-
-# TIMING REPAIR
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-remove_rebuffer_chains
-# Hold repair takes the shortest delay cell. On the band's port registers the hold window at the fast
-# corner is narrower than what the longer cells add at the slow corner, where the pin budget has no room.
-set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-check_placement -verbose
-global_connect
 
 # BLOCK PIN ANTENNAS
 # A hardened block's abstract states no antenna values, so the router can leave a long wire on a gate
@@ -64,6 +58,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "block pin antennas: $diodes diodes"
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+remove_rebuffer_chains
+# Hold repair takes the shortest delay cell. On the band's port registers the hold window at the fast
+# corner is narrower than what the longer cells add at the slow corner, where the pin budget has no room.
+set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 global_connect
