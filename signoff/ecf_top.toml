@@ -10,6 +10,13 @@ synth = "build/ecf_top/1_synth.v"
 odb = "$layout"
 gds = "build/ecf_top/6_final.gds"
 
+# DECKS
+# The top's GDS holds the four bands' layouts, some 11.5 mm2 in all. The main rules run on all of it; the
+# extra rules, which took 75 minutes on one band alone, are left out as at a release, and each band's own run
+# passes them on the band's GDS.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"

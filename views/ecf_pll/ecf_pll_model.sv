@@ -42,9 +42,17 @@ module ecf_pll (
   endfunction
 
   // DIVIDER RULE
-  // The divider pins have a false path because they change only under PLL reset.
+  // The divider pins have a false path because they change only under PLL reset. The rule holds once
+  // RESET has fallen for the first time, at the end of the first reset: before it, a netlist simulated from
+  // random flop values may write the dividers. A reset moves the dividers and RESET in one instant, in an
+  // order that the simulator picks, so RESET is read 1 ps after the change.
+  bit armed = 1'b0;
+  always @(negedge RESET) if ($realtime > 0.0) armed = 1'b1;
   always @(REF_DIV or FB_DIV or POST_DIV) begin
-    if (RESET === 1'b0) $error("ecf_pll: divider pins changed while RESET was low");
+    if (armed) begin
+      #1ps;
+      if (RESET === 1'b0) $error("ecf_pll: divider pins changed while RESET was low");
+    end
   end
 
   // OUTPUT CLOCK
