@@ -269,15 +269,12 @@ clean-top:
 FORCE:
 
 # README PICTURE
-# runs/ecf_band_placed.png is generated here from the placed band.
+# runs/ecf_band_routed.png is generated here from the band's final DEF.
 KIT_LEF := $(KIT)/lef
-picture: $(BAND)/3_place.odb
-	@mkdir -p build/picture
-	echo "read_db $(BAND)/3_place.odb; write_def build/picture/ecf_band.def" > build/picture/def.tcl
-	openroad -no_init -exit build/picture/def.tcl > build/picture/def.log
-	klayout -zz -rd def=build/picture/ecf_band.def \
+picture: $(BAND)/6_final.odb
+	klayout -zz -rd def=$(BAND)/6_final.def \
 	  -rd lefs=$(KIT_LEF)/sg13g2_tech.lef,$(KIT_LEF)/sg13g2_stdcell.lef,$(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef,$(KIT_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-	  -rd out=runs/ecf_band_placed.png -rd width=760 -r flow/bin/layout_picture.py
+	  -rd out=runs/ecf_band_routed.png -rd width=760 -r flow/bin/layout_picture.py
 
 # OWN CHECKS
 # The project's own checks beside sign-off. The keep-out check reads the latest top database.

@@ -145,19 +145,22 @@ Status of the covering tests
    * - R5
      - Bench run ``lines5`` passes.
    * - R6, R12
-     - Bench runs ``r6_pll`` and ``resets`` pass; the PLL model flags any divider change while ``RESET`` is low.
+     - Bench runs ``r6_pll`` and ``resets`` pass; the PLL model flags any divider change while ``RESET`` is low,
+       from the end of the first PLL reset on.
    * - R7
-     - The shift-mode budgets are in the constraints and pass the early sign-off; timing in ``shift`` waits for
-       the routed layout.
+     - The band's routed sign-off times ``shift`` and misses: the scan ports count from ``ref_clk`` while two
+       chain ends are core registers (-1.374 ns hold, -1.134 ns output setup at the slow corner). Listed in
+       ``signoff/pending``.
    * - R8
-     - The scan shift simulation passes through every chain of the placed netlists: band chains of 3,073, chip
-       chains of 3,622 to 3,625 flops (0.1% spread).
+     - The scan shift simulation passes through every chain of the placed netlists (band chains of 3,073, chip
+       chains of 3,622 to 3,625 flops, 0.1% spread) and of the routed band (3,073 and 3,073).
    * - R9
      - Done: 40,133, 40,139 and 40,116 cells at 8, 9 and 10 cycles per pixel; 10 chosen.
    * - R10
-     - The placed band is at 46.0% against a placed window of 41.7 to 47.0%; the final figure waits for routing.
+     - The routed band is at 52.7% against 50 to 54% (``scripts/check_targets.py``), sign-off's figure 64.4%.
    * - R13
-     - Not built yet.
+     - Sign-off's IR at the top adds each band's power from the band's own run (39.07 mW in the workload), so the
+       band's Liberty view carries no power of its own yet. The band alone drops 1.30 mV (0.109%).
    * - R14
      - Bench run ``stalls`` with random ``flow_ready`` passes; ``flow_ready`` and ``cov_ready`` have a 3.0 ns
        budget inside the band.

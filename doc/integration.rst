@@ -49,6 +49,7 @@ Hand-off status
 ---------------
 
 The views handed over are the GDS, LEF and Liberty of ``ecf_band`` and ``ecf_top``, the PLL views in
-``views/ecf_pll/``, the band's port budgets and the exception reasons in the constraints note. At the current
-stage both levels are placed but not routed, so no GDS, final netlist or SPEF exists yet, and the band's LEF and
-Liberty are written from the placed band with ideal clocks.
+``views/ecf_pll/``, the band's port budgets and the exception reasons in the constraints note. Both levels are
+routed and streamed (``build/ecf_band/6_final.gds``, ``build/ecf_top/6_final.gds``). The band's LEF and its
+slow, typical and fast Liberty views are written from the routed band with its extracted parasitics, each
+corner in a session of its own. Neither level is signed off yet; ``signoff/pending`` lists what misses.

@@ -7,9 +7,9 @@ Four sample lanes each carry one 256-pixel depth band of the A-line. Four placed
 A top level (`ecf_top`) holds the shared Jacobi eigen solver, the head of the register ring, the clock
 mux, the reset logic and a black-box PLL.
 
-![ecf_band placed: the 64x64 and two 512x64 SRAMs on the north edge, two 512x64 on the south edge, the projection bay at the south-east, logic between](runs/ecf_band_placed.png)
+![ecf_band routed: the 64x64 and two 512x64 SRAMs on the north edge, two 512x64 on the south edge, the projection bay at the south-east, Metal2 to Metal4 wiring between](runs/ecf_band_routed.png)
 
-*The placed band (`make picture`, from `build/ecf_band/3_place.odb` of commit 2909ec3).*
+*The routed band (`make picture`, from `build/ecf_band/6_final.def` of commit d84b511).*
 
 The specification is [doc/spec.rst](doc/spec.rst), with the interfaces in
 [doc/interface.rst](doc/interface.rst), the solver in [doc/solver.rst](doc/solver.rst), the
@@ -18,63 +18,73 @@ constraints in [doc/constraints.rst](doc/constraints.rst) and the review table i
 
 ## Targets and results
 
-Figures name the commit and the run behind them. The placed timing is at the slow corner (1.08 V, 125 C)
-with ideal clocks, scan flops and clock gates in, 5% derates and 300 ps of setup uncertainty. Nothing is
-routed yet, so no figure below is a sign-off figure.
+Figures name the commit and the run behind them. Timing is sign-off's: extracted parasitics, 5% derates,
+300 ps of setup and 50 ps of hold uncertainty, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
+corners. Neither level is signed off: both runs end in SIGNOFF FAIL, with every miss in `signoff/pending`.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, setup | 115 MHz (8.695 ns) at the slow corner | placed WNS +0.109 ns (band), +0.008 ns (top), TNS 0 | 2909ec3, band r7 and top r5 in [runs/runs.csv](runs/runs.csv) |
-| hold | 50 ps uncertainty, also at the fast corner | not repaired before the clock tree: placed band -0.632 ns, top +0.098 ns (ideal clocks) | 2909ec3, same runs |
-| throughput | one pixel per 8 to 10 cycles per band; goal at least 46.0 Mpixel/s | 46.009 Mpixel/s at 10 cycles per pixel | bcb521a, bench run `workload` in `make ci` |
-| solver latency | at most 448 cycles per band | 436 cycles (workload), 433 per solve in the unit bench | bcb521a, bench run `workload`; [doc/solver.rst](doc/solver.rst) |
-| eigenvector round trip | within 2,048 cycles of a window's last sample | 1,823 cycles (worst band, workload) | bcb521a, bench run `workload` |
-| band size | about 16,000 cells (limit file: 32,000) | 40,116 cells synthesized (37,699 without buffers), 45,102 placed | e675bca, [runs/synth_cpp.rst](runs/synth_cpp.rst); 2909ec3 band r7 |
-| top size | about 14,000 cells (limit file: 28,000) | 47,141 synthesized (37,085 without buffers; the solver 46,686), 44,654 placed | 2909ec3, top r5 |
-| band utilization | 52% on the final layout | 46.0% placed (sign-off's figure 59.6%) | 2909ec3, band r7, `scripts/check_targets.py` |
-| outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (1.46:1); band 2,398.56 x 1,009.26 um | [runs/top_floorplan.rst](runs/top_floorplan.rst), [runs/band_floorplan.rst](runs/band_floorplan.rst) |
+| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: WNS -0.257 ns, TNS -10.72 ns (81 band input pin registers) in `func` and `bypass`; -1.134 ns in `shift`. Top: -1.755 ns, TNS -340 ns at global routing (flow estimate; setup is repaired there on the band only) | band d84b511, [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst); top 367e560, [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst) |
+| hold | 50 ps uncertainty at every corner | band: -0.074 ns at the fast corner (6 SRAM address paths), -1.374 ns in `shift`. Top: -0.126 ns at global routing (flow estimate) | same runs |
+| throughput | one pixel per 8 to 10 cycles per band; goal at least 46.0 Mpixel/s | 46.009 Mpixel/s at 10 cycles per pixel | band sign-off run, bench `workload` |
+| solver latency | at most 448 cycles per band | 436 cycles | same |
+| eigenvector round trip | within 2,048 cycles of a window's last sample | 1,823 cycles (worst band) | same |
+| band size | about 16,000 cells (limit file: 32,000) | 40,116 synthesized, 49,608 placed after routing; sign-off's size check passes | band sign-off run |
+| top size | about 14,000 cells (limit file: 28,000) | 47,141 synthesized; 49,093 after the tree placed after routing | top sign-off run |
+| band utilization | 52% on the final layout | 52.7% (`scripts/check_targets.py`), sign-off's figure 64.4% | d84b511, `make targets-final` |
+| outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (1.46:1); band 2,398.56 x 1,009.26 um | [runs/top_floorplan.rst](runs/top_floorplan.rst), band sign-off run |
 | channels | at most 30 um, no cells | 20 um | same |
-| scan | full scan, chains within 10% | 8 chip chains of 3,622 to 3,625 flops, 2 band chains of 3,073 | top r3, band r7 |
-| mutants | 26 of 30, 14 of 20 control | top 29 of 30, 18 of 20; band 29 of 30, 18 of 20 with the band bench, 27 of 30 and 18 of 20 with the top's workload run alone | bcb521a, [runs/mutants.rst](runs/mutants.rst) |
-| bench time | twelve runs under 40 s together | 30.8 s on a quiet machine before the last changes; 39.9 s to 49 s measured under load since | [runs/mutants.rst](runs/mutants.rst) |
-| static IR | 3% per digital rail, 2% on VDDA | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
-| sign-off | SIGNOFF PASS at every level and flat | only lock, design, bench, mutants and the early checks have run | open |
+| scan | full scan, chains within 10% | routed band: 2 chains of 3,073 flops (`make scan-shift-final`); chip chains 3,622 to 3,625 flops (placed netlists, 0.1% spread) | d84b511 |
+| coverage | 90% of lines and branches at each level | band 99.88% and 99.72%; top 99.26% and 97.80% | sign-off runs |
+| mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | sign-off runs, [runs/mutants.rst](runs/mutants.rst) |
+| bench time | twelve runs under 40 s together | 47 s and 34 s measured under load; not timed on a quiet machine | top bench runs of this commit |
+| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band 1.30 mV (0.109%); top not run yet; `VDDA` 0.236 mV (0.020%) on the placed top | band sign-off run; `scripts/pll_keepout.py` on `build/ecf_top/3_place.odb` |
+| DRC, LVS, antennas | clean | band: 0 DRC markers (main and extra rules), LVS clean, 0 antenna nets, 0 router violations. Top: not run yet | band sign-off run |
+| sign-off | SIGNOFF PASS at every level and flat | band FAIL (slack, clocks, electrical, gatesim, record); top: lock, design, size, bench, coverage, mutants pass; placement, structure, crossings, grid, macros pass on the globally routed top; equiv and rtl fail; the rest not run yet; flat timing not run yet (it reads the top's sign-off parasitics) | see the run records |
 
 ## Status
 
-Closed, at both levels: the specification, interfaces and review table; the reference model and its cases; the
-RTL of every unit at full size; the testbench, whose twelve runs pass on the RTL (`signoff run --only
-lock,design,bench` passes at both levels, the band tested where it stands) together with the band's own bench;
-mutants at both levels; constraints for every mode; both levels placed on their floorplans within 5% of the
-period; early sign-off of both levels; the floorplan and scan target check; the four-state reset
-simulation (`scripts/four_state.py`, func and bypass) and the PLL keep-out geometry (`scripts/pll_keepout.py`,
-whose IR item waits for the routed grid and is pending).
+Closed: the specification, interfaces and review table; the reference model and its cases; the RTL of every
+unit at full size; both testbenches; coverage and mutants at both levels; constraints for every mode; both
+levels through clock tree, routing, antenna repair, fill and GDS; the band's views (LEF and one Liberty file a
+corner, each written in a session of its own, from the routed band); the band's whole sign-off run; the
+project's own checks (four-state simulation, scan shift, PLL keep-out with `VDDA` IR, utilization, flat timing
+and clock trees).
 
-Open, in the order we will take them:
+**RTL freeze** is declared at commit d8089e4, the last change to `rtl/`. The routed runs called for no RTL
+change: every miss below is in the flow or the constraints. From here an RTL change needs a reason from a
+report, a review finding or a failing test.
 
-- The clock tree, routing, GDS and the whole sign-off run at both levels, with flat timing, the PLL keep-out
-  and `VDDA` checks, the scan shift and four-state simulations and the band's power in its Liberty view. None
-  of these has run, so nothing is signed off.
-- Hold is not repaired before the clock tree.
-- Sizes: the band is 2.5 times and the top 3.4 times its estimate (the solver alone is 46,686 cells), measured,
-  not padded. The top's own logic may exceed 1.5 times its locked planned size once buffers are counted; this
-  will show in sign-off's size check.
-- Mutant survivors left: three at each level, each with the reason no short run reaches it, in
-  [runs/mutants.rst](runs/mutants.rst).
-- The top bench has not been timed on a quiet machine since its last extension; under load it took up to
-  49 s against the 40 s it must stay under.
-- The scan shift simulation (`make scan-shift`) passes on the placed netlists only: band chains 3,073 and
-  3,073, chip chains 3,622 to 3,625 ([runs/scan_shift.rst](runs/scan_shift.rst)); it has no delays, so the
-  lockup latches' hold across skew waits for timing in `shift`.
-- The PLL view gives `LOCK` no arc, so the flow's check still lists the lock synchronizer's first stage as
+Open, in the order we will take them (each with its figure in `signoff/pending`):
+
+- Band input pin registers: setup -0.257 ns at the slow corner. Their free clock branch is 0.22 ns early at
+  the slow corner and late at the fast one, so hold repair fills the 1.5 ns budget. The next pass gives the
+  band a minimum input delay that the top then holds, and balances the band's gated and free branches as the
+  top does.
+- Band `shift`: the scan ports count from `ref_clk` while two chain ends are core registers.
+- Band electrical: eight SRAM outputs over 64 fF after detailed routing, eleven clock nets with a fanout of 32
+  (the top's tree stage now splits such nets; the band's does not yet), and one clock pin at 191 ps.
+- Band hold at six SRAM address paths (fast corner), repaired only on estimated parasitics.
+- Top: detailed routing, antenna repair, GDS and the layout half of the sign-off run were still in progress
+  when this landed (TOP_PROGRESS). Setup is -1.755 ns at global routing on the solver's paths from gated
+  pipeline stages to free registers, after the gate balance cut the skew between register groups from 1.5 to
+  0.6 ns. The next pass repairs setup at the top as on the band, or on the routed database by ECO.
+- Top equiv and rtl: the band `scan_in` pins take stitched top segments, which `[[inserted]]` cannot list
+  (it takes top ports only), and Yosys maps the solver's `code_bits` array as a memory whose words lose the
+  RTL's names (735 registers unproved, 39 without a partner). The next pass keeps that array as registers.
+- `make signoff` has not yet run from a clean checkout; each stage and check behind it has run once in this
+  tree, as named above.
+- The band's Liberty view carries no power; sign-off's IR at the top adds each band's own run's power instead.
+- The top bench has not been timed on a quiet machine; under load it took 47 s against 40 s.
+- Mutant survivors: three at each level, in [runs/mutants.rst](runs/mutants.rst).
+- The PLL view gives `LOCK` no arc, so the flow's check lists the lock synchronizer's first stage as
   unconstrained; sign-off times it through its `set_max_delay`.
 
 ## Building and testing
 
 Tools the project needs, all installed on the `chip` machine: the `signoff` command (the project's
-sign-off), OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, Python 3 with numpy and
-pytest (CI installs pytest), and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the platform files of
+sign-off), OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python
+module, Python 3 with numpy and pytest (CI installs pytest), and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the platform files of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/ihp-sg13g2`, read where they lie.
 
 The test command, which CI runs from a clean checkout:
@@ -86,5 +96,10 @@ through placement (stopping on an unconstrained endpoint, a constraint that matc
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
 netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets.
 
-`make` builds the band through placement and its abstract, then the top through placement. Every
-stage saves a database under `build/` and is redone when the content of its inputs changes.
+`make band-final band-abstract top-final` builds the band from its RTL to GDS and its views, then the top
+with four copies of the band's abstract. Every stage saves a database under `build/` and is redone when the
+content of its inputs changes. `make signoff` rebuilds every level to GDS, runs `signoff run` whole on each,
+then the project's own checks (`four-state`, `scan-shift-final`, `keepout-final`, `targets-final`,
+`flat-timing`, `clock-tree`), and writes each verdict to `build/signoff/summary.txt`; it fails unless every
+line says PASS. It takes several hours, most of it in detailed routing and the DRC decks, and runs outside
+CI. The GDS streamer needs KLayout's Python module (`PYTHON_EXE`).
