@@ -9,7 +9,30 @@ The top's sign-off ran in parts, because the routed top arrived late in the sess
 - ``--only structure,crossings,rtl,equiv,placement,macros,grid -D layout=build/ecf_top/5_1_grt.odb``
   (``build/signoff/ecf_top_grt``), on the globally routed top: placement, structure, crossings, grid and macros
   passed; equiv and rtl failed.
-- The layout part on the final database: TOP_LAYOUT_PART
+- ``--only parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,routing,antenna,power,ir,levels
+  -D layout=build/ecf_top/5_2_route.odb`` (``build/signoff/ecf_top_route``), on the routed top before the
+  antenna stage: corners, routing (0 router violations, 3,882,876 um of wire), constrained, exceptions and sdc
+  passed; slack, clocks, electrical, antenna (79 nets), parasitics, power, ir and levels failed.
+- Not run on the final database when this was recorded: gatesim, drc, lvs, and the layout checks again. The
+  antenna stage had run two rounds and the final stage and GDS had not run.
+
+.. list-table:: Worst slack (ns), routed top before antenna repair, top timed with the band views
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast
+     - hold slow / typical / fast
+   * - ``func``
+     - -2.958 / +1.910 / +3.314
+     - -0.076 / -0.064 / -0.115
+   * - ``bypass``
+     - +11.692 / +14.561 / +16.149
+     - -4.722 / -3.018 / -2.055 (removal and hold)
+   * - ``shift``
+     - +11.692 / +14.561 / +16.149
+     - -4.527 / -2.911 / -1.997
+
+Clock latency 7.45 ns and register skew 5.65 ns at the slow corner, clock-pin slew 431 ps at the typical corner.
 
 Flow figures
 ------------

@@ -24,8 +24,8 @@ corners. Neither level is signed off: both runs end in SIGNOFF FAIL, with every 
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: WNS -0.257 ns, TNS -10.72 ns (81 band input pin registers) in `func` and `bypass`; -1.134 ns in `shift`. Top: -1.755 ns, TNS -340 ns at global routing (flow estimate; setup is repaired there on the band only) | band d84b511, [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst); top 367e560, [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst) |
-| hold | 50 ps uncertainty at every corner | band: -0.074 ns at the fast corner (6 SRAM address paths), -1.374 ns in `shift`. Top: -0.126 ns at global routing (flow estimate) | same runs |
+| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: WNS -0.257 ns, TNS -10.72 ns (81 band input pin registers) in `func` and `bypass`; -1.134 ns in `shift`. Top (routed, before antenna repair): -2.958 ns in `func`, 1,177 endpoints; +11.69 ns in `bypass` and `shift` | band d84b511, [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst); top 367e560, [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst) |
+| hold | 50 ps uncertainty at every corner | band: -0.074 ns at the fast corner (6 SRAM address paths), -1.374 ns in `shift`. Top: -0.115 ns in `func` (fast), -4.72 ns in `bypass` and -4.53 ns in `shift`, where ref_clk reaches core and ring registers some 5 ns apart | same runs |
 | throughput | one pixel per 8 to 10 cycles per band; goal at least 46.0 Mpixel/s | 46.009 Mpixel/s at 10 cycles per pixel | band sign-off run, bench `workload` |
 | solver latency | at most 448 cycles per band | 436 cycles | same |
 | eigenvector round trip | within 2,048 cycles of a window's last sample | 1,823 cycles (worst band) | same |
@@ -39,8 +39,8 @@ corners. Neither level is signed off: both runs end in SIGNOFF FAIL, with every 
 | mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | sign-off runs, [runs/mutants.rst](runs/mutants.rst) |
 | bench time | twelve runs under 40 s together | 47 s and 34 s measured under load; not timed on a quiet machine | top bench runs of this commit |
 | static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band 1.30 mV (0.109%); top not run yet; `VDDA` 0.236 mV (0.020%) on the placed top | band sign-off run; `scripts/pll_keepout.py` on `build/ecf_top/3_place.odb` |
-| DRC, LVS, antennas | clean | band: 0 DRC markers (main and extra rules), LVS clean, 0 antenna nets, 0 router violations. Top: not run yet | band sign-off run |
-| sign-off | SIGNOFF PASS at every level and flat | band FAIL (slack, clocks, electrical, gatesim, record); top: lock, design, size, bench, coverage, mutants pass; placement, structure, crossings, grid, macros pass on the globally routed top; equiv and rtl fail; the rest not run yet; flat timing not run yet (it reads the top's sign-off parasitics) | see the run records |
+| DRC, LVS, antennas | clean | band: 0 DRC markers (main and extra rules), LVS clean, 0 antenna nets, 0 router violations. Top: 0 router violations; 79 antenna nets before the antenna stage; DRC and LVS not run | band sign-off run |
+| sign-off | SIGNOFF PASS at every level and flat | band FAIL (slack, clocks, electrical, gatesim, record); top: lock, design, size, bench, coverage, mutants pass; placement, structure, crossings, grid, macros on the globally routed top; corners, routing, constrained, exceptions, sdc on the routed top; equiv, rtl, slack, clocks, electrical, antenna, parasitics, power, ir, levels fail; gatesim, drc, lvs not run; flat timing not run yet (it reads the top's sign-off parasitics) | see the run records |
 
 ## Status
 
@@ -65,10 +65,12 @@ Open, in the order we will take them (each with its figure in `signoff/pending`)
 - Band electrical: eight SRAM outputs over 64 fF after detailed routing, eleven clock nets with a fanout of 32
   (the top's tree stage now splits such nets; the band's does not yet), and one clock pin at 191 ps.
 - Band hold at six SRAM address paths (fast corner), repaired only on estimated parasitics.
-- Top: detailed routing, antenna repair, GDS and the layout half of the sign-off run were still in progress
-  when this landed (TOP_PROGRESS). Setup is -1.755 ns at global routing on the solver's paths from gated
-  pipeline stages to free registers, after the gate balance cut the skew between register groups from 1.5 to
-  0.6 ns. The next pass repairs setup at the top as on the band, or on the routed database by ECO.
+- Top: routed with 0 router violations (53 min of detailed routing); the antenna stage, final stage, GDS,
+  DRC, LVS, gatesim and the final layout checks had not finished when this landed. Setup is -2.958 ns in
+  `func`: the top repairs setup neither at global routing nor after it yet. `bypass` and `shift` miss hold by
+  up to 4.7 ns, because the tree is balanced for `func` only. Clock-pin slew reaches 431 ps behind the gate
+  balance's delay cells, and the clock gates' `SCE` nets are unbuffered. Every figure is in
+  [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst) and `signoff/pending`.
 - Top equiv and rtl: the band `scan_in` pins take stitched top segments, which `[[inserted]]` cannot list
   (it takes top ports only), and Yosys maps the solver's `code_bits` array as a memory whose words lose the
   RTL's names (735 registers unproved, 39 without a partner). The next pass keeps that array as registers.
