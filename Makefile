@@ -32,7 +32,7 @@ build/kit/%.lib: $(KIT)/lib/%.lib
 	@mkdir -p $(@D)
 	@sed 's/max_capacitance  : "6.4e-14"/max_capacitance : 0.064/' $< > $@.tmp
 	@grep -q 'max_capacitance : 0.064' $@.tmp
-	@mv $@.tmp.gds $@
+	@mv $@.tmp $@
 
 # SOURCES
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -101,7 +101,7 @@ $(BAND)/1_synth.v: $(BAND)/1_synth.sha
 	@$(RUN) $(BAND)/logs/1_synth.log env $(SYNTH_ENV) PARAMS="$(BAND_PARAMS)" WORK=$(BAND)/synth \
 	  OUT=$@.tmp $(YOSYS) -c flow/yosys/synth.tcl
 	@flow/bin/cell_count $(BAND)/synth/synth_stat.json ecf_band > $(BAND)/reports/1_synth.cells.txt
-	@mv $@.tmp.gds $@
+	@mv $@.tmp $@
 
 $(BAND)/2_floorplan.sha: $(BAND)/1_synth.v $(SRAM_VIEWS) FORCE
 	@$(STAMP) $@ $< $(BAND_INPUTS) flow/lib/floorplan.tcl flow/ecf_band/floorplan.tcl \
@@ -204,7 +204,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.sha
 	@$(RUN) $(TOP)/logs/1_synth.log env $(TOP_SYNTH_ENV) PARAMS="" WORK=$(TOP)/synth OUT=$@.tmp \
 	  $(YOSYS) -c flow/yosys/synth.tcl
 	@flow/bin/cell_count $(TOP)/synth/synth_stat.json ecf_top > $(TOP)/reports/1_synth.cells.txt
-	@mv $@.tmp.gds $@
+	@mv $@.tmp $@
 
 $(TOP)/2_floorplan.sha: $(TOP)/1_synth.v $(TOP_VIEWS) FORCE
 	@$(STAMP) $@ $< $(TOP_INPUTS) flow/lib/floorplan.tcl flow/ecf_top/floorplan.tcl \
