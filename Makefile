@@ -149,12 +149,12 @@ $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),6_final,5_3_route,flow/li
 KIT_LEFS := $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(KIT)/lef/$(master).lef)
 SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(KIT)/gds/$(master).gds)
-SRAM_EMPTY := 'RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'
+SRAM_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 STREAM := $(PYTHON_EXE) flow/bin/stream_gds.py
 
 $(BAND)/6_final.gds: $(BAND)/6_final.odb flow/bin/stream_gds.py
 	@$(RUN) $(BAND)/logs/6_gds.log $(STREAM) --def $(BAND)/6_final.def --top ecf_band --out $@.tmp.gds \
-	  --lef $(KIT_LEFS) $(SRAM_LEFS) --gds $(KIT)/gds/sg13g2_stdcell.gds $(SRAM_GDS) --allow-empty $(SRAM_EMPTY)
+	  --lef $(KIT_LEFS) $(SRAM_LEFS) --gds $(KIT)/gds/sg13g2_stdcell.gds $(SRAM_GDS) --allow-empty '$(SRAM_EMPTY)'
 	@mv $@.tmp.gds $@
 
 band-route: $(BAND)/5_2_route.odb
@@ -236,11 +236,11 @@ $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_2_route,5_1_grt,flow/lib/d
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_3_route,5_2_route,flow/lib/antenna_route.tcl,))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),6_final,5_3_route,flow/lib/final.tcl,))
 
-# The PLL is a black box with no layout of its own.
+# The PLL is a black box with no layout of its own; the bands carry the SRAMs' empty bit-cell frames.
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(BAND)/6_final.gds flow/bin/stream_gds.py
 	@$(RUN) $(TOP)/logs/6_gds.log $(STREAM) --def $(TOP)/6_final.def --top ecf_top --out $@.tmp.gds \
 	  --lef $(KIT_LEFS) $(BAND)/abstract/ecf_band.lef views/ecf_pll/ecf_pll.lef \
-	  --gds $(KIT)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(BAND)/6_final.gds --allow-empty 'ecf_pll$$'
+	  --gds $(KIT)/gds/sg13g2_stdcell.gds $(SRAM_GDS) $(BAND)/6_final.gds --allow-empty 'ecf_pll$$|$(SRAM_EMPTY)'
 	@mv $@.tmp.gds $@
 
 top-route: $(TOP)/5_2_route.odb
