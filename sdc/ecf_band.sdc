@@ -55,6 +55,11 @@ set ref_outside [at_mean_arrival ref_clk]
 set pin_budget 1.5                     ;# inside the band, from the mean clock arrival
 set enable_budget 3.0                  ;# flow_ready and cov_ready
 set ring_budget 4.0                    ;# ring_in_valid and ring_in_data
+# The sample and eigenvector inputs are held for 0.5 ns after the mean clock arrival: at the top they come
+# from registers clocked at the bands' mean arrival, and the top pads those paths where needed. The
+# band's input registers sit on a free branch whose arrival moves against the mean from corner to corner,
+# and with a hold of 0.0 ns their hold repair spent the setup budget at the slow corner.
+set pin_hold 0.5
 
 # Sample lane, covariance and eigenvector links, flow lane
 set core_inputs [get_ports {samp_valid samp_data[*] eig_valid eig_data[*]}]
@@ -62,7 +67,7 @@ set core_enables [get_ports {flow_ready cov_ready}]
 set core_outputs [get_ports {samp_ready flow_valid flow_data[*] cov_valid cov_data[*] eig_ready}]
 
 set_input_delay {*}$core_outside -max [expr {$core_period - $pin_budget}] $core_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_inputs
+set_input_delay {*}$core_outside -min $pin_hold $core_inputs
 set_input_delay {*}$core_outside -max [expr {$core_period - $enable_budget}] $core_enables
 set_input_delay {*}$core_outside -min 0.0 $core_enables
 set_output_delay {*}$core_outside -max [expr {$core_period - $pin_budget}] $core_outputs
@@ -80,11 +85,18 @@ set_output_delay {*}$ref_outside -max [expr {$ref_period - $pin_budget}] $ring_o
 set_output_delay {*}$ref_outside -min 0.0 $ring_outputs
 
 # SCAN
+# Each chain port counts from the clock of the register at its end of the chain: the flow stitches chain 0
+# from the ring domain into the core domain and chain 1 within the core domain (flow/lib/scan.tcl), so
+# scan_in[0] meets a ref_clk register and the other three ports meet core_clk registers.
 if {$ecf_mode in {shift flow}} {
-  set_input_delay {*}$ref_outside -max [expr {$ref_period - $pin_budget}] [get_ports {scan_in[*]}]
-  set_input_delay {*}$ref_outside -min 0.0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$ref_outside -max [expr {$ref_period - $pin_budget}] [get_ports {scan_out[*]}]
-  set_output_delay {*}$ref_outside -min 0.0 [get_ports {scan_out[*]}]
+  set ring_scan_ports [get_ports {scan_in[0]}]
+  set core_scan_inputs [get_ports {scan_in[1]}]
+  set_input_delay {*}$ref_outside -max [expr {$ref_period - $pin_budget}] $ring_scan_ports
+  set_input_delay {*}$ref_outside -min 0.0 $ring_scan_ports
+  set_input_delay {*}$core_outside -max [expr {$core_period - $pin_budget}] $core_scan_inputs
+  set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
+  set_output_delay {*}$core_outside -max [expr {$core_period - $pin_budget}] [get_ports {scan_out[*]}]
+  set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 } elseif {[llength [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only -flat]]} {
   # Scan data moves only in shift. Elsewhere the chain ports are bounded to one shift period with no hold
   # check, since they belong to neither functional clock. A netlist from before stitching has no chain, and
@@ -101,8 +113,10 @@ if {$ecf_mode eq "flow"} {
 
   # The flow times the shift paths on the functional clocks, where test pins and scan data cross from ref_clk
   # into core registers. This bound takes the place of the crossing bound on those paths, so that they keep
-  # their shift budget.
+  # their shift budget. The chain outputs count from core_clk, whose functional period would otherwise
+  # bound them in place of the shift period.
   set_max_delay $ref_period -ignore_clock_latency -from [get_ports {scan_in[*] test_mode scan_en}]
+  set_max_delay $ref_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 }
 
 # RESETS

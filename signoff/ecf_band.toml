@@ -38,7 +38,8 @@ model = ["views/ecf_pll/ecf_pll_model.sv"]
 # PORT BUDGETS
 # Time left outside the band in a core or ring cycle. Every port has 1.5 ns inside the band from the mean
 # clock arrival. The two ready inputs, which reach output register enables through logic, have 3.0 ns, and
-# the ring inputs, which feed the ACK decode, 4.0 ns.
+# the ring inputs, which feed the ACK decode, 4.0 ns. The sample and eigenvector inputs stay for 0.5 ns
+# after the mean clock arrival, a hold that the top's paths to them provide.
 [[timing.port]]
 name = ["flow_ready", "cov_ready"]
 modes = ["func"]
@@ -48,6 +49,16 @@ input_ns = [0.0, 5.695]
 name = ["flow_ready", "cov_ready"]
 modes = ["bypass", "shift"]
 input_ns = [0.0, 37.0]
+
+[[timing.port]]
+name = ["samp_valid", "samp_data", "eig_valid", "eig_data"]
+modes = ["func"]
+input_ns = [0.5, 7.195]
+
+[[timing.port]]
+name = ["samp_valid", "samp_data", "eig_valid", "eig_data"]
+modes = ["bypass", "shift"]
+input_ns = [0.5, 38.5]
 
 [[timing.port]]
 name = ["samp*", "flow*", "cov*", "eig*"]

@@ -2,13 +2,16 @@ include = "signoff/ecf_top.limits.toml"
 design = "designs/ecf_top.json"
 
 # The layout judged. Checks that need no routing also run on an earlier database, as in -D layout=build/ecf_top/3_place.odb.
+# A snapshot of an earlier build is judged with -D top=DIR -D band=DIR -D layout=DIR/6_final.odb.
 [vars]
+top = "build/ecf_top"
+band = "build/ecf_band"
 layout = "build/ecf_top/6_final.odb"
 
 [files]
-synth = "build/ecf_top/1_synth.v"
+synth = "$top/1_synth.v"
 odb = "$layout"
-gds = "build/ecf_top/6_final.gds"
+gds = "$top/6_final.gds"
 
 # DECKS
 # The top's GDS holds the four bands' layouts, some 11.5 mm2 in all. The main rules run on all of it; the
@@ -45,9 +48,9 @@ model = ["views/ecf_pll/ecf_pll_model.sv"]
 
 [[macro]]
 name = "ecf_band"
-lef = "build/ecf_band/abstract/ecf_band.lef"
-gds = "build/ecf_band/6_final.gds"
-lib = { slow = "build/ecf_band/abstract/ecf_band_slow.lib", typical = "build/ecf_band/abstract/ecf_band_typ.lib", fast = "build/ecf_band/abstract/ecf_band_fast.lib" }
+lef = "$band/abstract/ecf_band.lef"
+gds = "$band/6_final.gds"
+lib = { slow = "$band/abstract/ecf_band_slow.lib", typical = "$band/abstract/ecf_band_typ.lib", fast = "$band/abstract/ecf_band_fast.lib" }
 
 # PORT BUDGETS
 [[timing.port]]

@@ -21,11 +21,21 @@ set unconstrained_fatal 1
 set place_density 0.60
 set port_register_ports {samp_* eig_* cov_* flow_* ring_out_*}
 set sync_first_stage "*sync_stage1*"
+# The flow holds no input by case analysis (flow/lib/flow.tcl, repair_electrical).
+set case_held_ports {}
 
 proc stitch_scan {} {
   return [stitch_band_scan ref_clk core_clk $::sync_first_stage]
 }
 
+# CLOCK TREE
+# No macro drives a clock, no clock cell drives blocks, and no hardened block sits inside.
+set clock_source_pins {}
+set clock_root_pins {}
+set balanced_blocks {}
+
 # ROUTING
+set antenna_blocks {}
+set grt_setup_options {}
 # Global-route room kept free on each layer: Metal2 carries most pin access.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -29,6 +29,8 @@ set unconstrained_fatal 0
 set place_density 0.60
 set port_register_ports {}
 set sync_first_stage "*sync_stage1*"
+# test_mode is held at 0 in the flow's constraints and freed for electrical repair (flow/lib/flow.tcl).
+set case_held_ports {test_mode 0}
 
 proc stitch_scan {} {
   return [stitch_top_scan ref_clk core_clk]
@@ -38,9 +40,16 @@ proc stitch_scan {} {
 # Band clock pins fed apart from the tree, and the tree delayed to their registers' mean arrival.
 set balanced_blocks {ecf_band}
 set balanced_clocks {core_clk u_clk_mux/u_mux/X}
+# The PLL's output gets a buffer at its pin, the clock mux one at its output (flow/lib/cts_tree.tcl,
+# flow/lib/cts_repair.tcl).
+set clock_source_pins {u_pll/CLK_OUT}
+set clock_root_pins {u_clk_mux/u_mux/X}
 
 # ROUTING
 # Hardened blocks whose pins get antenna diodes before routing.
 set antenna_blocks {ecf_band}
+# Setup repair at global routing took over 20 minutes on the top without finishing a pass; there it
+# works on the worst 10% of the failing endpoints only.
+set grt_setup_options {-repair_tns 10}
 # Global-route room kept free on each layer: Metal2 carries most pin access.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -15,10 +15,18 @@ split_clock_fanout 8 sg13g2_buf_16
 detailed_placement
 
 # CLOCK BALANCE
-if {[info exists balanced_blocks]} {
+if {[llength $balanced_blocks]} {
   source flow/lib/balance.tcl
   source flow/lib/gate_balance.tcl
 }
+
+# CLOCK ROOTS
+# A clock cell that drives the tree's root and the blocks' own chains gets a buffer at its output: the top's
+# clock mux drove 316 fF at 1.0 ns. The buffer is common to all its loads, so the balance stands.
+foreach pin $clock_root_pins {
+  buffer_clock_pin $pin sg13g2_buf_16
+}
+detailed_placement
 
 # BLOCK PIN ANTENNAS
 # A hardened block's abstract states no antenna values, so the router can leave a long wire on a gate
@@ -67,6 +75,7 @@ remove_rebuffer_chains
 # Hold repair takes the shortest delay cell. On the band's port registers the hold window at the fast
 # corner is narrower than what the longer cells add at the slow corner, where the pin budget has no room.
 set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+guard_macro_hold
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

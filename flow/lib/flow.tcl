@@ -53,6 +53,54 @@ proc save_stage {stage} {
   write_verilog $::build_dir/$stage.v
 }
 
+# ELECTRICAL REPAIR
+# The flow's own slew bound, tighter than Liberty's, keeps long nets from weak drivers off the critical
+# paths: after global routing the top had o21ai_1 outputs at 3.6 ns on 245 fF, inside Liberty's limits.
+# A cap margin of 30% leaves room for what detailed routing adds: the SRAMs' A_DOUT nets grew from within
+# the 64 fF limit at global routing to 84.5 fF routed. Inputs that the flow's constraints hold by case
+# analysis read as constants to the resizer, which leaves their nets unrepaired (the top's test_mode drove
+# 85 clock-gate SCE pins at 9.9 ns), so they are freed for the repair and held again after it.
+set flow_max_slew 1.0
+proc repair_electrical {} {
+  set held [expr {[info exists ::case_held_ports] ? $::case_held_ports : {}}]
+  dict for {port value} $held {
+    unset_case_analysis [get_ports $port]
+  }
+  set_max_transition $::flow_max_slew [current_design]
+  repair_design -slew_margin 10 -cap_margin 30
+  dict for {port value} $held {
+    set_case_analysis $value [get_ports $port]
+  }
+}
+
+# SRAM HOLD GUARD
+# The band's hold misses after routing were all SRAM address inputs, up to 74 ps at the fast corner on
+# extracted parasitics after a repair with 40 ps of margin on estimated ones. Hold repair gives paths
+# into an SRAM 0.10 ns more margin than the rest by a hold uncertainty on its clock pin, in the flow only.
+proc guard_macro_hold {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::sram_masters} {
+      set_clock_uncertainty -hold 0.15 [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/A_CLK"]
+    }
+  }
+}
+
+# CLOCK PIN BUFFERS
+# A buf_16 at an output pin that drives a clock, placed at the pin and driving all of the pin's loads.
+proc buffer_clock_pin {pin_name cell} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    error "no pin $pin_name"
+  }
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set name "[string map {/ _} $pin_name]_buffer"
+  insert_buffer -net [[$iterm getNet] getName] -buffer_cell $cell -buffer_name $name -net_name "${name}_out" \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  return $name
+}
+
 # TIE CELLS
 # Every flop without a reset has its RESET_B tied high, and repair_tie_fanout gives each load a tie
 # cell of 7.3 um2. Once placed, neighbouring ties of one kind share a cell, up to the fanout limit.

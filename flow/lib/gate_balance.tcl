@@ -31,11 +31,21 @@ proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# A group of several registers is driven by a clock buffer, with the delay cells in front of it: a delay
+# cell on a leaf net of six registers gave 505 ps of slew at the slow corner.
+set drive_cell sg13g2_buf_8
+set drive_step 0.12
+
 proc delay_in_front {net_name load_pins delay prefix} {
-  global delay_cell delay_step buffer_cell buffer_step gate_cells
+  global delay_cell delay_step buffer_cell buffer_step drive_cell drive_step gate_cells
+  set drive {}
+  if {[llength $load_pins] > 1} {
+    set drive [list $drive_cell]
+    set delay [expr {max(0.0, $delay - $drive_step)}]
+  }
   set cells [expr {int($delay / $delay_step)}]
   set buffers [expr {int(round(($delay - $cells * $delay_step) / $buffer_step))}]
-  set chain [concat [lrepeat $cells $delay_cell] [lrepeat $buffers $buffer_cell]]
+  set chain [concat $drive [lrepeat $cells $delay_cell] [lrepeat $buffers $buffer_cell]]
   # The new cell may land in the net's module, so the next one goes in front of whatever drives the load.
   set first [lindex $load_pins 0]
   foreach cell $chain {

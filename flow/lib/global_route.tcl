@@ -19,15 +19,16 @@ report_stage_timing 5_1_grt_before_repair
 
 # ELECTRICAL AND TIMING REPAIR
 # The router follows every change of the resizer, and the legalizer's moves inside an incremental pass.
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.02 -skip_last_gasp
+repair_timing -setup -setup_margin 0.02 -skip_last_gasp {*}$grt_setup_options
 remove_rebuffer_chains
-repair_timing -hold -hold_margin 0.04
+guard_macro_hold
+repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair_timing.rpt

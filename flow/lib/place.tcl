@@ -10,7 +10,7 @@ check_placement -verbose
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical
 
 # SETUP REPAIR
 # Before the tree a clock net is one unbuffered net, and a path into a clock cell's select pin reads as a
