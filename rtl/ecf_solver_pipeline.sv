@@ -41,7 +41,7 @@ module ecf_solver_pipeline #(
   logic                negate_b [0:STAGES];
   logic [TAG_BITS-1:0] tag [0:STAGES];
 
-  logic [16:1]         code_bits [0:3];
+  logic [3:0][16:1]    code_bits;
   logic [4:0]          code_first;
   logic                digit_u_first;
   logic                digit_v_first;

@@ -44,6 +44,13 @@ set balanced_clocks {core_clk u_clk_mux/u_mux/X}
 # flow/lib/cts_repair.tcl).
 set clock_source_pins {u_pll/CLK_OUT}
 set clock_root_pins {u_clk_mux/u_mux/X}
+# In bypass and shift the core registers get ref_clk through the clock mux. ref_clk reaches the PLL and the
+# mux ahead of its other loads, which are delayed to the core registers' arrival (flow/lib/ref_balance.tcl).
+set ref_clock_port ref_clk
+set ref_early_pins {u_pll/REF_CLK u_clk_mux/u_mux/A1}
+set ref_bypass_port pll_bypass         ;# selects ref_clk at the mux while it is 1
+# Modes that run the core registers on ref_clk, where hold is repaired again (flow/lib/mode_hold.tcl).
+set ref_clock_modes {bypass shift}
 
 # ROUTING
 # Hardened blocks whose pins get antenna diodes before routing.

@@ -2,7 +2,7 @@ source flow/lib/flow.tcl
 source flow/lib/checks.tcl
 
 set clock_tree_built 1
-load_stage 5_3_route {slow fast}
+load_stage 5_4_eco {slow fast}
 set_propagated_clock [all_clocks]
 
 # NAMES
