@@ -1,38 +1,43 @@
 Top sign-off, first full pass
 =============================
 
-The top's sign-off ran in parts, because the routed top arrived late in the session:
+``signoff run signoff/ecf_top.toml -j 5 --record`` ran whole on the final top of the first pass (``6_final.odb``
+and ``6_final.gds`` built at commit ``fb08b5a``, judged from a copy under ``build/p1`` with ``-D top=... -D
+band=... -D layout=...``), in 3,102 s. The verdict was SIGNOFF FAIL: 19 checks passed; gatesim failed;
+equiv, rtl, slack, clocks, electrical and levels failed on open items; antenna, parasitics, power and ir
+failed only because their pending rows, written on the routed database before the final stage, no longer
+matched a miss. The run's figures are in ``runs/signoff.csv``.
 
-- ``--only lock,design,bench,coverage,mutants,size,equiv,rtl,structure,crossings`` before routing ended
-  (``build/signoff/ecf_top_function``): lock, design, size, bench, coverage (99.26% lines, 97.80% branches)
-  and mutants (29 of 30, 18 of 20; survivors 13, 100 and 102) passed. The other four need the final database.
-- ``--only structure,crossings,rtl,equiv,placement,macros,grid -D layout=build/ecf_top/5_1_grt.odb``
-  (``build/signoff/ecf_top_grt``), on the globally routed top: placement, structure, crossings, grid and macros
-  passed; equiv and rtl failed.
-- ``--only parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,routing,antenna,power,ir,levels
-  -D layout=build/ecf_top/5_2_route.odb`` (``build/signoff/ecf_top_route``), on the routed top before the
-  antenna stage: corners, routing (0 router violations, 3,882,876 um of wire), constrained, exceptions and sdc
-  passed; slack, clocks, electrical, antenna (79 nets), parasitics, power, ir and levels failed.
-- Not run on the final database when this was recorded: gatesim, drc, lvs, and the layout checks again. The
-  antenna stage had run two rounds and the final stage and GDS had not run.
+Passed: lock, design, size, placement, structure, crossings, routing (0 router violations, 3,878,692 um of
+wire), grid, bench, corners, coverage (99.26% lines, 97.80% branches), macros, exceptions, constrained, sdc,
+lvs (bands and PLL as black boxes), drc (main rules, 0 markers; extra rules left out by ``[decks]``), mutants
+and goals. The antenna check found no net over the rule, parasitics annotated every net, power read 187 mW
+(161 mW of it the four bands' own runs), and static IR was 0.932 mV on VSS (0.078%), 0.727 mV on VDD and
+0.237 mV on VDDA (0.020%).
 
-.. list-table:: Worst slack (ns), routed top before antenna repair, top timed with the band views
+.. list-table:: Worst slack (ns), final top of the first pass
    :header-rows: 1
 
    * - mode
      - setup slow / typical / fast
      - hold slow / typical / fast
    * - ``func``
-     - -2.958 / +1.910 / +3.314
-     - -0.076 / -0.064 / -0.115
+     - -2.921 (1,164 of 9,219 endpoints) / +1.943 / +3.313
+     - -0.079 / -0.064 / -0.115
    * - ``bypass``
-     - +11.692 / +14.561 / +16.149
-     - -4.722 / -3.018 / -2.055 (removal and hold)
+     - +11.674 / +14.554 / +16.145
+     - -4.722 / -3.018 / -2.056 (with removal)
    * - ``shift``
-     - +11.692 / +14.561 / +16.149
-     - -4.527 / -2.911 / -1.997
+     - +11.674 / +14.554 / +16.145
+     - -4.526 / -2.911 / -1.997
 
-Clock latency 7.45 ns and register skew 5.65 ns at the slow corner, clock-pin slew 431 ps at the typical corner.
+Clock latency 7.44 ns (``ref_clk`` through the mux in ``bypass``), register skew 5.65 ns at the slow corner,
+port skew 5.0 ns in ``bypass`` and ``shift``, clock-pin slew 431 ps at the typical corner on 1,065 of 4,399
+pins.
+
+The gatesim check failed on the synthesized netlist for the random-start seeds 2 and 3 of every test
+(seed 1 and the all-ones start pass): ``BENCH FAIL lane 3: samp_ready 1, flow_valid 0 while core_rst_out_n
+is low (at 424.347 ns)``. It is listed in ``signoff/pending`` while its cause is traced.
 
 Flow figures
 ------------
@@ -55,7 +60,7 @@ Flow figures
    * - global routing, after hold repair
      - -1.755 ns, -340.3 ns
      - -0.126 ns
-     - setup is not repaired at this stage on the top (flow/lib/global_route_top.tcl)
+     - setup was not repaired at this stage on the top in the first pass
 
 Misses and causes
 -----------------
@@ -70,3 +75,16 @@ Misses and causes
   passes on every register. The next pass keeps the array as registers in synthesis.
 - Setup: the solver's paths from the gated pipeline stages to the free butterfly registers, -1.755 ns at
   global routing, after the gate balance took the skew between register groups from 1.5 ns to 0.6 ns.
+- rtl in the whole run read the working tree's RTL, in which ``code_bits`` is already a packed array, against
+  the first pass's netlist. It then found 8 of 4,438 registers undecided (``u_solver.select_first[0]`` and
+  others), in place of the 735 of the earlier part-run; the second pass's netlist is synthesized from that RTL.
+- Setup at the slow corner: the worst paths run through weak cells on long routed nets, for example
+  ``u_solver/decode_entry[2]_reg/Q`` at 1.56 ns of slew on 248 fF and ``u_solver/_55318_/Y`` (o21ai_1) at
+  3.65 ns on 246 fF, inside Liberty's limits, so repair_design left them. The second pass bounds slew to
+  1.0 ns in the flow and repairs setup at global routing and on the routed database.
+- Electrical: ``test_mode`` drives 85 clock-gate ``SCE`` pins unbuffered (9.9 ns), since the flow's case
+  analysis made its net a constant for the resizer; ``place22552/X`` drives 804 fF of eigenvector lane
+  wiring; ``u_pll/CLK_OUT`` carries 230 fF against 100 fF to the clock mux.
+- Clocks: the gate balance's delay cells drive whole leaf nets (``sg13g2_dlygate4sd1_1`` at 505 ps on six
+  registers), and ``ref_clk``'s tree is not balanced with the core tree, which ``bypass`` and ``shift`` time as
+  one clock.
