@@ -1,3 +1,19 @@
+# PLL OUTPUT BUFFER
+# The PLL's output reached the clock mux over 1.3 mm of wire, 208 fF against its 100 fF, so a buffer sits at
+# its pin. The resizer finds no driver on a macro's output, so the buffer goes in front of every load.
+set pll_pin [[ord::get_db_block] findITerm u_pll/CLK_OUT]
+set pll_box [$pll_pin getBBox]
+set pll_loads {}
+foreach load [[$pll_pin getNet] getITerms] {
+  if {[$load isInputSignal]} {
+    lappend pll_loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -net [[$pll_pin getNet] getName] -load_pins $pll_loads -buffer_cell sg13g2_buf_16 \
+  -buffer_name pll_clock_buffer -net_name pll_clock_buffered \
+  -location [list [expr {[$pll_box xMin] / double($dbu)}] [expr {[$pll_box yMin] / double($dbu)}]]
+
 # CLOCK TREE
 # The kit's fanout limit of 8 binds the tree too: leaves are clustered by eight at most, and the trunk
 # gets a buffer every 100 um. The builder's own use of the bands' insertion delay split the solver's
