@@ -76,8 +76,9 @@ Port budgets
 ------------
 
 A port delay counts from the mean clock arrival at our own registers (``at_mean_arrival`` of the sign-off
-helper), which is the clock edge itself before the tree is built. Every minimum delay is 0 ns. The lanes
-take the core clock of the mode, which is ``ref_clk`` in ``bypass`` and ``shift``.
+helper), which is the clock edge itself before the tree is built. Every minimum delay is 0 ns but at the
+band's sample and eigenvector inputs (below). The lanes take the core clock of the mode, which is ``ref_clk``
+in ``bypass`` and ``shift``.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -144,10 +145,25 @@ band's SDC therefore sets each delay to the period less the time inside:
      - ``ref_clk``
      - 38.5 ns
      - 38.5 ns
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[0]``
      - ``ref_clk``
      - bounded, see below
      - 38.5 ns in ``shift``
+   * - ``scan_in[1]``, ``scan_out``
+     - ``core_clk``
+     - bounded, see below
+     - 38.5 ns in ``shift``
+
+The sample and eigenvector inputs (``samp_valid``, ``samp_data``, ``eig_valid``, ``eig_data``) have a minimum
+delay of 0.5 ns, a hold that the top's paths to them must give. Their pin registers sit on the band's free
+clock branch, whose arrival moves against the mean from corner to corner (0.22 ns early at the slow corner,
+0.22 ns late at the fast one). With a minimum of 0 ns, hold repair put two delay cells on each of these paths,
+and the 1.5 ns inside the band then missed setup by 0.257 ns at the slow corner.
+
+A scan port counts from the clock of the register at its end of the chain. The flow stitches chain 0 from
+the ring domain into the core domain and chain 1 within the core domain, so ``scan_in[0]`` meets a ``ref_clk``
+register and the other three ports meet ``core_clk`` registers. Counted from ``ref_clk``, whose mean arrival
+is 1.6 ns ahead of ``core_clk``'s, the core-side ports missed shift hold by 1.374 ns.
 
 The same figures stand in ``signoff/ecf_band.toml`` as ``[[timing.port]]`` entries, so that sign-off holds
 the band's SDC to them. What the top has left for its own buffers and wires follows from one core cycle less
