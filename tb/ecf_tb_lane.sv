@@ -192,8 +192,11 @@ module ecf_tb_lane
   endtask
 
   bit flow_started = 1'b0;
+  bit core_clocked = 1'b0;     // a core_clk edge has passed
 
   // Words are checked at the rising edge where valid and ready meet. flow_ready for the next cycle follows.
+  // The first core_clk edge of a run is not judged. From a random start, a reset that is already low at time 0
+  // gives the simulator no falling edge, so the core registers hold their start values until that edge.
   always begin
     if (!flow_started) begin
       void'($urandom(lane_seed(1)));
@@ -204,7 +207,7 @@ module ecf_tb_lane
       flow_started = 1'b1;
     end
     @(posedge core_clk);
-    if (!armed) begin
+    if (!armed || !core_clocked) begin
       in_reset = 1'b1;
       pending  = 1'b0;
     end else if (!core_rst_n) begin
@@ -229,6 +232,7 @@ module ecf_tb_lane
         pending_data = flow_data;
       end
     end
+    core_clocked = 1'b1;
 
     // next flow_ready
     if (stall_left > 0) begin
