@@ -27,12 +27,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair_design.rpt
 
-# Timing repair runs inside the incremental route: removing buffers outside it crashed the router's net
-# callbacks (GlobalRouter::removeNet, signal 11) on the top.
+# Removing buffers with the global routes in place crashes the router's net callbacks
+# (GlobalRouter::removeNet, signal 11), inside an incremental route or not, so the top keeps its rebuffer
+# chains at this stage.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp {*}$grt_setup_options
-remove_rebuffer_chains
 guard_macro_hold
 repair_timing -hold -hold_margin 0.05
 detailed_placement
