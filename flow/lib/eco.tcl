@@ -6,6 +6,7 @@ load_stage 5_3_route {slow fast}
 set_dont_use $kit_dont_use
 set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_propagated_clock [all_clocks]
+source flow/lib/scan_names.tcl
 
 # EXTRACTED PARASITICS
 # The kit's nominal rules serve both corners. Sign-off extracts each corner again, about 11% apart.
