@@ -40,10 +40,11 @@ proc stitch_scan {} {
 # Band clock pins fed apart from the tree, and the tree delayed to their registers' mean arrival.
 set balanced_blocks {ecf_band}
 set balanced_clocks {core_clk u_clk_mux/u_mux/X}
-# The clock mux gets a buffer at its output (flow/lib/cts_repair.tcl); the PLL's output gets one in
-# flow/ecf_top/clock.tcl.
+# The clock mux gets a buffer at its output after the gate balance (flow/lib/gate_balance.tcl), ahead of the
+# reference clock balance; the PLL's output gets one in flow/ecf_top/clock.tcl.
 set clock_source_pins {}
-set clock_root_pins {u_clk_mux/u_mux/X}
+set clock_root_pins {}
+set top_clock_root_pins {u_clk_mux/u_mux/X}
 # In bypass and shift the core registers get ref_clk through the clock mux. ref_clk reaches the PLL and the
 # mux ahead of its other loads, which are delayed to the core registers' arrival (flow/lib/ref_balance.tcl).
 set ref_clock_port ref_clk

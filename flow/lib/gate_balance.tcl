@@ -120,3 +120,15 @@ foreach {clock root_pin} $balanced_clocks {
   puts [format "gate balance %s: %d groups delayed with %d cells to %.3f ns; group means now %.3f to %.3f ns" \
     $clock $moved $gate_cells $target [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
+
+# CLOCK ROOT AND REFERENCE CLOCK
+# The clock mux drove 316 fF at 1.0 ns, so its output gets a buffer common to the tree's root and the
+# bands' chains. The reference clock is then balanced against the core latency behind that buffer, for
+# bypass and shift, which time ref_clk through the mux as one clock with the ring and reset registers.
+foreach pin $top_clock_root_pins {
+  buffer_clock_pin $pin sg13g2_buf_16
+}
+detailed_placement
+if {[info exists ref_clock_port]} {
+  source flow/lib/ref_balance.tcl
+}

@@ -35,6 +35,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -skip_last_gasp {*}$grt_setup_options
 guard_macro_hold
 repair_timing -hold -hold_margin 0.05
+
+# HOLD IN BYPASS AND SHIFT
+source flow/lib/mode_hold.tcl
+repair_mode_hold $ref_clock_modes -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair_timing.rpt
 

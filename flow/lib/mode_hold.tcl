@@ -3,11 +3,14 @@
 # ref_clk as one clock. Hold is repaired again under each of those modes' constraints, and the flow's own
 # are read back at the end.
 
-# OpenSTA appends to the constraints it has, and sdc.tcl refuses to replace an input delay with a
-# reference pin, so a mode's SDC can't be read over another. clear_sta drops every constraint with the
-# timing graph and keeps the network, the libraries and the corners. sdc.tcl's list of referenced input
-# delays then names delays that no longer exist, and is emptied with them.
-proc read_mode_constraints {mode} {
+# A mode's SDC can't be read over another's, because OpenSTA adds to what it has and sdc.tcl refuses to
+# replace an input delay with a reference pin. clear_sta drops the constraints, the timing graph and the
+# parasitics and keeps the network, the libraries and the corners, so sdc.tcl's list of referenced delays
+# is emptied with it. The port budgets count from the register nearest the mean arrival with the
+# parasitics at hand. Sign-off reads its parasitics first, so they are estimated before a mode's SDC too.
+# Without them the bypass budgets counted from a register 0.13 ns later at the fast corner. The flow's own
+# SDC is read as load_stage reads it.
+proc read_mode_constraints {mode parasitics} {
   sta::clear_sta
   set ::clock_arrival::referenced {}
   unset -nocomplain ::ecf_mode
@@ -18,19 +21,20 @@ proc read_mode_constraints {mode} {
     if {![file exists $sdc]} {
       error "no constraints for mode $mode ($sdc)"
     }
+    estimate_parasitics $parasitics
     read_sdc $sdc
     source $::kit_dir/setRC.tcl
   }
   set_propagated_clock [all_clocks]
   guard_macro_hold
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
 }
 
-proc repair_mode_hold {modes} {
+proc repair_mode_hold {modes parasitics} {
   set_dont_use $::kit_dont_use
   set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   foreach mode $modes {
-    read_mode_constraints $mode
+    read_mode_constraints $mode $parasitics
     set cells [llength [[ord::get_db_block] getInsts]]
     set before [expr {[sta::worst_slack_cmd min] * 1e9}]
     repair_timing -hold -hold_margin 0.05
@@ -38,5 +42,5 @@ proc repair_mode_hold {modes} {
     set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
     puts [format "mode hold %s: worst hold %.3f ns before, %.3f ns after, %d cells added" $mode $before $after $added]
   }
-  read_mode_constraints flow
+  read_mode_constraints flow $parasitics
 }

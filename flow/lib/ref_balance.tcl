@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ref_chain_cell sg13g2_buf_16
 set ref_chain_spacing 250.0
-set ref_tolerance 0.05                 ;# ns, half the smallest delay step
+set ref_tolerance 0.05                 ;# ns
 # Delay cells from the longest down, with their delay at the slow corner on a light load (ns).
 set ref_delay_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.13}
 
@@ -21,23 +21,31 @@ proc iterm_xy {iterm} {
   return [list [$box xMin] [$box yMin]]
 }
 
-# Feeds a pin from a net through buffers one chain spacing apart, at least the given number, and returns
-# the first buffer.
-proc feed_by_chain {iterm net from_xy least prefix} {
-  global block dbu ref_chain_cell ref_chain_spacing
-  lassign $from_xy root_x root_y
+# Feeds a pin from the root net through buffers at most one chain spacing apart, the first at the root
+# and the last at the pin, so that the root sees a short net. With straight set, a pin nearer than one
+# spacing is connected to the root net itself. Returns the first buffer.
+proc feed_by_chain {iterm straight prefix} {
+  global block dbu ref_chain_cell ref_chain_spacing root_net root_xy
+  set net $root_net
+  lassign $root_xy root_x root_y
   lassign [iterm_xy $iterm] pin_x pin_y
-  set count [expr {max($least, int(hypot($pin_x - $root_x, $pin_y - $root_y) / $dbu / $ref_chain_spacing))}]
+  set distance [expr {hypot($pin_x - $root_x, $pin_y - $root_y) / $dbu}]
+  if {$straight && $distance < $ref_chain_spacing} {
+    set count 0
+  } else {
+    set count [expr {max(2, int(ceil($distance / $ref_chain_spacing)) + 1)}]
+  }
   set old_net [$iterm getNet]
   $iterm disconnect
   set first ""
-  for {set index 1} {$index <= $count} {incr index} {
+  for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $ref_chain_cell] "${prefix}_$index"]
-    $buffer setLocation [expr {$root_x + ($pin_x - $root_x) * $index / $count}] \
-      [expr {$root_y + ($pin_y - $root_y) * $index / $count}]
+    set fraction [expr {$index / double($count - 1)}]
+    $buffer setLocation [expr {round($root_x + ($pin_x - $root_x) * $fraction)}] \
+      [expr {round($root_y + ($pin_y - $root_y) * $fraction)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    if {$index == 1} {
+    if {$index == 0} {
       set first $buffer
     }
     set net [odb::dbNet_create $block "${prefix}_${index}_out"]
@@ -114,7 +122,7 @@ proc group_arrivals {} {
 
 # Delay cells behind a group's first buffer, sized to stay short of the delay so that the next pass only
 # adds. Each new cell goes right behind the buffer, so the root net keeps its load, and sits at the
-# buffer's load, so the buffer and not a delay cell drives the wire between them.
+# buffer's load, so that buffers and not delay cells drive the chain's wires and the last load.
 proc delay_group {first delay} {
   global ref_delay_cells ref_cells
   foreach iterm [[[$first findITerm X] getNet] getITerms] {
@@ -180,23 +188,24 @@ insert_buffer -net [$root_net getName] -load_pins [lmap iterm $tree_heads {iterm
   -location [lmap value [iterm_xy [lindex $tree_heads 0]] {expr {$value / double($dbu)}}]
 foreach iterm [[[lindex $tree_heads 0] getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
-    set ref_groups [list top [$iterm getInst]]
+    set tree_buffer [$iterm getInst]
   }
 }
+set ref_groups [list top [feed_by_chain [$tree_buffer findITerm A] 0 ${ref_clock_port}_tree_chain]]
 
 # PLL AND CLOCK MUX
 foreach iterm $early_pins {
-  feed_by_chain $iterm $root_net $root_xy 0 "[string map {/ _} [iterm_name $iterm]]_chain"
+  feed_by_chain $iterm 1 "[string map {/ _} [iterm_name $iterm]]_chain"
 }
 
 # BAND CHAINS
-# Every chain has two buffers at least, so that a buffer and not a delay cell drives the band's pin.
 foreach iterm $band_pins {
   set name [iterm_name $iterm]
-  dict set ref_groups $name [feed_by_chain $iterm $root_net $root_xy 2 "[string map {/ _} $name]_chain"]
+  dict set ref_groups $name [feed_by_chain $iterm 0 "[string map {/ _} $name]_chain"]
 }
 detailed_placement
 global_connect
+# view_insertion and pin_arrival are flow/lib/balance.tcl's, which runs first in the same session.
 set ref_insertion [view_insertion [lindex [block_libs slow] 0] $ref_clock_port]
 
 # DELAY TO THE BYPASS ARRIVAL
