@@ -82,5 +82,5 @@ Not done
 
 - The band's gated and free branches are not balanced closer than 1.1 ns.
 - The top's balance is set at the slow corner only; the fast corner is judged by sign-off and flat timing.
-- ``ref_clk`` is not balanced against the bands' ring registers, whose insertion is 0.6 ns; the ring has a
-  40 ns cycle.
+- In the first pass ``ref_clk`` was not balanced against the bands' ring registers or the core tree. The
+  second pass balances it (``flow/lib/ref_balance.tcl``); its figures are in the second-pass record.
