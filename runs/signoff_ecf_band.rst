@@ -68,3 +68,46 @@ Causes
   reset. The model now reads the rule from the end of the first PLL reset and 1 ps after a change
   (``views/ecf_pll/ecf_pll_model.sv``); the gatesim rerun is in the README.
 - record: ``runs/signoff.csv`` had no row, because this was not a ``--record`` run.
+
+Second pass
+-----------
+
+``signoff run signoff/ecf_band.toml -j 6 --record`` on the band built at commit ``cf4f328`` (with its ECO
+stage), whole, 3,954 s. Verdict SIGNOFF FAIL: 25 checks passed; slack and clocks failed on open items; and
+electrical and record failed only on pending rows that no longer matched a miss (capacitance, fanout,
+record), which are now removed. With the updated rows the run reads open in slack and clocks.
+
+Passed: lock, design, size, structure, placement, bench, equiv, antenna, crossings, parasitics, corners,
+routing (0 router violations), grid, constrained, exceptions, sdc, coverage (99.88% lines, 99.72% branches),
+power (39.27 mW), gatesim, macros, ir (1.30 mV, 0.108%), mutants, rtl, lvs and drc (main and extra rules,
+0 markers). Electrical now passes on every limit: the SRAM outputs and the clock fanout are repaired.
+
+.. list-table:: Worst slack (ns), second pass
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast
+     - hold slow / typical / fast
+   * - ``func``
+     - -0.049 (1 endpoint) / +0.589 / +0.806
+     - +0.147 / +0.091 / +0.047
+   * - ``bypass``
+     - -0.049 / +0.589 / +0.806
+     - +0.147 / +0.091 / +0.047
+   * - ``shift``
+     - -0.308 (2 endpoints) / +0.236 / +0.569
+     - -1.326 / -0.903 / -0.678 (19 endpoints)
+
+- ``func`` setup: ``flow_ready`` to ``u_output/occupied_reg/D`` misses its 3.0 ns by 49 ps.
+- ``shift`` setup: ``scan_in[1]`` to ``u_project/eig_pin_valid_reg/SCD``. The flow's constraints bound the
+  scan inputs by the 40 ns shift period, so the 1.5 ns budget of the port was never repaired.
+- ``shift`` hold: ring to core synchronizer first stages, such as ``u_ring/status_acknowledge_reg`` to
+  ``u_ring/u_acknowledge_sync.sync_stage1_reg``. Shift times both clocks as one, and the band's ``ref_clk``
+  tree reaches its registers at 0.58 ns against 2.42 ns for the core tree. In the first pass these 19
+  endpoints stood behind the scan port misses.
+- Clock-pin slew 184.5 ps at the typical corner on three registers of one leaf net
+  (``clkbuf_5_30_0_core_clk_regs``), against 150 ps.
+
+Other figures: 50,144 placed cells (902,307 um2), sign-off utilisation 64.8%, the plan's 53.2%
+(``make targets-final``), wire 2,484,761 um, clock latency 2.320 ns and skew 0.543 ns (``core_clk``, slow),
+port skew 0.135 ns.
