@@ -175,7 +175,8 @@ What this run does not show
 - The model has no delays. It shows that each lockup latch passes the data, with its reset tied off, and
   adds no bit, but not that it holds the data across the skew between the domains. That is for the timing
   of the shift mode.
-- The netlists are placed, before the clock tree. The run must be repeated on the routed netlists, with
-  ``--netlist`` and ``--band-netlist``.
+- The runs above are on placed netlists, before the clock tree. The routed band of the second pass
+  (``build/ecf_band/6_final.logic.v``, commit ``cf4f328``) passes too: two chains of 3,073 flops, 6,146 flops
+  on chains, 69 s. The routed second-pass top has not been run yet.
 - Only shift is simulated. Capture and the cones that it loads are not.
-- No make target runs the script yet.
+- ``make scan-shift`` and ``make scan-shift-final`` run the script on the placed and the final netlists.
