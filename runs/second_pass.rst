@@ -105,3 +105,68 @@ The ``ref_clk`` balance ran on the first pass's tree (placement estimates, slow 
 Not done in the trials: the balance is set at the slow corner only (the reference groups end 0.06 to
 0.26 ns early at the fast corner, which the modes' hold repair takes up), and nothing balances it again after
 global routing.
+
+Top, second pass
+----------------
+
+``make top-final`` with the band's second-pass views (top at commit ``6a911d7``): 4_cts 731 s, global
+routing 1,338 s, detailed routing 4,794 s with 0 violations, antenna stage 1,375 s (two rounds, 0 nets).
+
+.. list-table:: Flow figures at the slow corner
+   :header-rows: 1
+
+   * - stage
+     - WNS / TNS (ns)
+     - hold (ns)
+     - notes
+   * - ``4_cts``
+     - -0.094 / -0.355
+     - +0.049
+     - gate balance 1,166 cells; ``ref_clk`` groups 5.059 to 5.126 ns against 5.108 ns through the mux
+   * - ``5_1_grt`` before repair
+     - -0.817 / -120.1
+     - -0.069
+     - resistance-aware layer assignment
+   * - ``5_1_grt``
+     - -0.363 / -21.67
+     - +0.042
+     - mode hold: ``bypass`` -0.106 to +0.050 ns with 47 cells, ``shift`` +0.022 to +0.050 ns with 1
+   * - routed, nominal extraction
+     - -0.069 / -0.468
+     - -0.002
+     - ECO stage: 174 cells, 365 nets rerouted (running when this was written)
+
+``signoff run signoff/ecf_top.toml --only slack,clocks,electrical -D layout=build/ecf_top/5_3_route.odb``
+on the routed top before its ECO stage:
+
+.. list-table:: Sign-off timing (ns), first pass final against second pass routed
+   :header-rows: 1
+
+   * - item
+     - first pass
+     - second pass
+   * - ``func`` setup, slow
+     - -2.921 (1,164 endpoints)
+     - -0.569 (295 endpoints, TNS -36.0)
+   * - ``func`` hold, fast
+     - -0.115
+     - -0.005 (2 endpoints)
+   * - ``bypass`` hold, slow / fast
+     - -4.722 / -2.056
+     - met / -0.005
+   * - ``shift`` hold, slow / fast
+     - -4.526 / -1.997
+     - -0.239 / -0.145 (``scan_in[7]``)
+   * - ``ref_clk`` port skew, ``bypass`` slow
+     - 4.999
+     - within the limit
+   * - clock-pin slew, typical
+     - 431 ps on 1,065 pins
+     - 161.7 ps on 4 pins
+   * - electrical
+     - 188 slew and 6 capacitance misses
+     - none
+
+The flow's nominal extraction reads the slow corner 0.5 ns more optimistic than sign-off's maximum RC
+(1.12 times the capacitance), so the ECO stage, which repairs on the nominal figures, will leave setup misses
+that sign-off sees. The next pass extracts the slow corner at sign-off's maximum RC for the ECO.

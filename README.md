@@ -26,8 +26,8 @@ SIGNOFF FAIL with every remaining miss in `signoff/pending`; the top's whole run
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: WNS -0.049 ns (1 endpoint, `flow_ready`) in `func` and `bypass`, -0.308 ns in `shift` (2 endpoints). Top, first pass: -2.921 ns in `func` (1,164 endpoints), +11.67 ns in `bypass` and `shift`. Top, second pass: TOP2_SETUP | band cf4f328, [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst); top fb08b5a, [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst); [runs/second_pass.rst](runs/second_pass.rst) |
-| hold | 50 ps uncertainty at every corner | band: +0.047 ns in `func` and `bypass` (fast); -1.326 ns in `shift` (19 synchronizer first stages). Top, first pass: -0.115 ns in `func`, -4.72 ns in `bypass`, -4.53 ns in `shift`. Top, second pass: TOP2_HOLD | same runs |
+| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: WNS -0.049 ns (1 endpoint, `flow_ready`) in `func` and `bypass`, -0.308 ns in `shift` (2 endpoints). Top, first pass: -2.921 ns in `func` (1,164 endpoints), +11.67 ns in `bypass` and `shift`. Top, second pass (routed, before its ECO stage; `--only slack,clocks,electrical`): -0.569 ns in `func` (295 endpoints, TNS -36.0 ns) | band cf4f328, [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst); top fb08b5a, [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst); [runs/second_pass.rst](runs/second_pass.rst) |
+| hold | 50 ps uncertainty at every corner | band: +0.047 ns in `func` and `bypass` (fast); -1.326 ns in `shift` (19 synchronizer first stages). Top, first pass: -0.115 ns in `func`, -4.72 ns in `bypass`, -4.53 ns in `shift`. Top, second pass: -0.005 ns in `func` and `bypass` (fast, 2 endpoints), -0.239 ns in `shift` (`scan_in[7]`) | same runs |
 | throughput | one pixel per 8 to 10 cycles per band; goal at least 46.0 Mpixel/s | 46.009 Mpixel/s at 10 cycles per pixel | band sign-off run, bench `workload` |
 | solver latency | at most 448 cycles per band | 436 cycles | same |
 | eigenvector round trip | within 2,048 cycles of a window's last sample | 1,823 cycles (worst band) | same |
@@ -60,7 +60,12 @@ registers that Yosys had mapped from it as a memory.
 
 The second pass (record in [runs/second_pass.rst](runs/second_pass.rst)) cleared the band's electrical
 misses, its SRAM hold misses and its input-register setup miss (from -0.257 to -0.049 ns), and took the
-top's global-route setup from -1.755 to -0.363 ns. TOP2_STATUS
+top's global-route setup from -1.755 to -0.363 ns. On the routed second-pass top (commit 6a911d7 with the band
+of cf4f328), a sign-off run of slack, clocks and electrical only, before the ECO stage, found every
+electrical limit met, `ref_clk` port registers within the port skew limit in every mode, clock-pin slew at
+161.7 ps on 4 of 4,399 pins (431 ps on 1,065 in the first pass), setup -0.569 ns in `func`, and hold
+-0.005 ns in `func` and `bypass` and -0.239 ns in `shift`, against -4.7 ns in the first pass. Its ECO stage,
+final stage and GDS were still running when this landed, and no other check has run on it.
 
 Open, in the order we will take them (each with its figure in `signoff/pending`):
 
