@@ -134,7 +134,11 @@ routing 1,338 s, detailed routing 4,794 s with 0 violations, antenna stage 1,375
    * - routed, nominal extraction
      - -0.069 / -0.468
      - -0.002
-     - ECO stage: 174 cells, 365 nets rerouted (running when this was written)
+     - ECO stage: 174 cells, 365 nets rerouted
+   * - ``5_4_eco`` and ``6_final``, nominal extraction
+     - -1.234 / -17.48
+     - +0.046
+     - worse than before the ECO
 
 ``signoff run signoff/ecf_top.toml --only slack,clocks,electrical -D layout=build/ecf_top/5_3_route.odb``
 on the routed top before its ECO stage:
@@ -170,3 +174,11 @@ on the routed top before its ECO stage:
 The flow's nominal extraction reads the slow corner 0.5 ns more optimistic than sign-off's maximum RC
 (1.12 times the capacitance), so the ECO stage, which repairs on the nominal figures, will leave setup misses
 that sign-off sees. The next pass extracts the slow corner at sign-off's maximum RC for the ECO.
+
+The top's ECO stage made setup worse, from -0.069 to -1.234 ns on the nominal extraction. Its electrical
+repair put ``sg13g2_buf_1`` cells on long solver nets (``u_solver/wire26829`` at 1.34 ns of slew on 211 fF,
+``u_solver/fanout26828`` at 1.48 ns on 234 fF, on ``u_solver/decode_class[5]_reg`` to
+``u_solver/u_pipeline.x[507]_reg``), sized on global routes that the detailed router then lengthened. The
+stage was accepted as it stands, since it checks no slack; the next pass makes it keep the routed database
+when its result is worse, and repairs again on the ECO's own extraction. Sign-off has not run on the top's
+final database of this pass (``6_final.odb`` and its GDS exist).

@@ -64,8 +64,9 @@ top's global-route setup from -1.755 to -0.363 ns. On the routed second-pass top
 of cf4f328), a sign-off run of slack, clocks and electrical only, before the ECO stage, found every
 electrical limit met, `ref_clk` port registers within the port skew limit in every mode, clock-pin slew at
 161.7 ps on 4 of 4,399 pins (431 ps on 1,065 in the first pass), setup -0.569 ns in `func`, and hold
--0.005 ns in `func` and `bypass` and -0.239 ns in `shift`, against -4.7 ns in the first pass. Its ECO stage,
-final stage and GDS were still running when this landed, and no other check has run on it.
+-0.005 ns in `func` and `bypass` and -0.239 ns in `shift`, against -4.7 ns in the first pass. Its ECO stage
+then made setup worse (nominal extraction -0.069 to -1.234 ns, weak buffers on long solver nets), and the
+final stage and GDS were built from it; sign-off has not run on that final database.
 
 Open, in the order we will take them (each with its figure in `signoff/pending`):
 
@@ -74,6 +75,9 @@ Open, in the order we will take them (each with its figure in `signoff/pending`)
   `scan_in[1]` was not repaired against its 1.5 ns budget (setup -0.308 ns). Next: delay the band's
   `ref_clk` tree to the core mean, as the top does, and time the scan ports on their own budgets in the flow.
 - Band `func` setup: -0.049 ns on `flow_ready`; one leaf clock net at 184.5 ps of slew.
+- Top ECO stage: it made setup worse (-1.234 ns on the nominal extraction of `6_final`); it must keep the
+  routed database when its result is worse, size buffers for the routed wire, and repair at sign-off's
+  maximum RC at the slow corner.
 - Top: the second pass's whole sign-off, flat timing, clock trees, scan shift and keep-out on the routed
   second-pass top have not run yet (see Status above for what has).
 - Top equiv and rtl: the band `scan_in` pins take stitched top segments, which `[[inserted]]` cannot list (it
