@@ -333,15 +333,22 @@ SIGNOFF_JOBS := 8
 SUMMARY := build/signoff/summary.txt
 OWN_CHECKS := four-state scan-shift-final keepout-final targets-final flat-timing clock-tree
 
-.PHONY: signoff signoff-band signoff-top $(addprefix own-,$(OWN_CHECKS))
-signoff: band-final band-abstract top-final
+.PHONY: signoff signoff-levels signoff-band signoff-top $(addprefix own-,$(OWN_CHECKS))
+# The band's sign-off runs beside the top's build (-j2); a level whose build fails leaves no verdict, and
+# the summary then says MISSING for it.
+signoff:
 	@mkdir -p build/signoff
 	@: > $(SUMMARY)
-	-@$(MAKE) --no-print-directory signoff-band
-	-@$(MAKE) --no-print-directory signoff-top
+	-@$(MAKE) --no-print-directory -j2 signoff-levels
 	-@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory own-$$check; done
+	@for step in ecf_band ecf_top $(OWN_CHECKS); do \
+	  grep -q "^$$step " $(SUMMARY) || echo "$$step MISSING" >> $(SUMMARY); done
 	@cat $(SUMMARY)
 	@! grep -v ' PASS$$' $(SUMMARY)
+
+signoff-levels: signoff-band signoff-top
+signoff-band: band-final band-abstract
+signoff-top: top-final
 
 signoff-band signoff-top: signoff-%:
 	@name=ecf_$*; signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) > build/signoff/$$name.out 2>&1; \
