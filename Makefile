@@ -236,7 +236,9 @@ $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),4_cts,4_1_cts,flow/lib/cts_r
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_1_grt,4_cts,flow/lib/global_route_top.tcl,flow/lib/mode_hold.tcl))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_3_route,5_2_route,flow/lib/antenna_route.tcl,))
-$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_4_eco,5_3_route,flow/lib/eco.tcl,flow/lib/extract.tcl flow/lib/scan_names.tcl))
+# The top's ECO runs in rounds on each corner's parasitics and keeps its best database
+# (flow/lib/eco_corners.tcl); the band's routed result still stands on the single round of flow/lib/eco.tcl.
+$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_4_eco,5_3_route,flow/lib/eco_corners.tcl,flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/scan_names.tcl))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),6_final,5_4_eco,flow/lib/final.tcl,))
 
 # The PLL is a black box with no layout of its own; the bands carry the SRAMs' empty bit-cell frames.

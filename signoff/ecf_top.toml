@@ -69,8 +69,10 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a top chain segment passes from the ring to the core domain, open while the ring clock is low"
 
+# The bands' scan_in pins take the ends of the top segments, which the synthesized netlist and the RTL leave
+# unconnected; with scan_en at 0 every band flop takes its functional input, so those pins are held at 0 too.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_band*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the top segments to the band chains after placement"

@@ -1,0 +1,209 @@
+source flow/lib/flow.tcl
+source flow/lib/checks.tcl
+
+# ONE ECO ROUND ON A ROUTED DATABASE
+# ECO_IN, a database under the build folder named without .odb, is timed on its extracted parasitics at
+# each corner; with ECO_OUT set, the round then repairs it, routes what changed and saves the result
+# under that name. flow/lib/eco_corners.tcl runs the rounds and keeps the best database.
+set eco_in $::env(ECO_IN)
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : ""}]
+set eco_name [file tail $eco_in]
+
+set clock_tree_built 1
+# The typical corner is loaded for the clock-pin slew, which sign-off bounds there.
+read_timing_views {slow fast typ}
+read_db $build_dir/$eco_in.odb
+read_constraints
+set_routing_layers -signal $signal_layers
+set_dont_use $kit_dont_use
+set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_propagated_clock [all_clocks]
+
+# PARASITICS AT EACH CORNER
+# Sign-off times the slow corner with maximum and the fast corner with minimum RC: the kit's nominal
+# extraction, with its capacitance scaled by 1.12 and 0.88 ('signoff help timing', corners and parasitics;
+# the factors stand in the C_UNIT of sign-off's own SPEF files). Repair on the nominal figures left the top
+# 0.5 ns short of sign-off's setup slack.
+set rc_scale {slow 1.12 fast 0.88 typ 1.0}
+proc read_corner_parasitics {stage spef} {
+  exec env EXTRACT_STAGE=$stage EXTRACT_SPEF=$spef \
+    openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  dict for {corner scale} $::rc_scale {
+    set scaled [file rootname $spef].$corner.spef
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]} {
+      error "no '*C_UNIT 1 PF' line in $spef"
+    }
+    set out [open $scaled w]
+    puts -nonewline $out $corner_text
+    close $out
+    read_spef -corner $corner $scaled
+  }
+}
+
+# Register clock pins whose slew at the typical corner comes within 5 ps of sign-off's 150 ps. The pins
+# over it after the top's second-pass routing hung on 16-drive leaf buffers, on their nets' far ends.
+set clock_slew_bound 0.145
+proc slow_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    sta::redirect_string_begin
+    report_slews -corner typ -digits 4 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      error "unparsed slew report for [get_full_name $pin]: $text"
+    }
+    if {max($rise, $fall) > $::clock_slew_bound} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc write_round_figures {name} {
+  set figures [report_stage_timing $name]
+  set slow_pins [slow_clock_pins]
+  dict set figures slow_clock_pins [llength $slow_pins]
+  write_metrics $name $figures
+  return $figures
+}
+
+read_corner_parasitics $eco_in $build_dir/$eco_in.spef
+set figures [write_round_figures $eco_name]
+if {$eco_out eq ""} {
+  exit
+}
+set score [expr {min([dict get $figures wns], [dict get $figures hold])}]
+if {[info exists ::env(ECO_MIN_SCORE)] && $score < $::env(ECO_MIN_SCORE)} {
+  puts "eco: $eco_name scores $score ns, below $::env(ECO_MIN_SCORE) ns: no repair"
+  exit
+}
+
+# CELLS BEFORE THE REPAIR
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# No electrical repair: its margins put single-drive buffers on long routed nets, which the last
+# unrouted estimate found fast enough and the routed wires did not (the top's first ECO lost 1.2 ns).
+# The resizer times the nets that it changes on global routes and the rest on the corners' parasitics.
+remove_fillers
+global_route -start_incremental
+
+# Clock pins near the slew bound get a buffer of their own at their centre, on their leaf net.
+set dbu [$block getDbUnitsPerMicron]
+set far_pins {}
+foreach pin [slow_clock_pins] {
+  dict lappend far_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set clock_buffers 0
+dict for {net pins} $far_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set location [list [expr {$x / double([llength $pins]) / $dbu}] [expr {$y / double([llength $pins]) / $dbu}]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+    -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+  puts "eco: eco_clkbuf_$clock_buffers drives [llength $pins] clock pins of $net at $location"
+  incr clock_buffers
+}
+
+guard_macro_hold
+repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+
+# HOLD IN BYPASS AND SHIFT
+# A mode's constraints replace the corners' parasitics (flow/lib/mode_hold.tcl), and the SPEF can't be read
+# back over nets that the repair above has split, so these modes are repaired on placement estimates.
+# The incremental global route holds no routes of its own on a database loaded routed (EST-0005).
+if {[info exists ref_clock_modes] && [llength $ref_clock_modes] > 0} {
+  source flow/lib/mode_hold.tcl
+  repair_mode_hold $ref_clock_modes -placement
+}
+
+# Only new and resized cells may move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Each net with a new, resized or moved cell is routed again.
+set changed_insts 0
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed_insts new, resized or moved cells, [dict size $rerouted] nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/$eco_name.congestion.rpt
+
+# ROUTE
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set out_name [file tail $eco_out]
+set drc_report $report_dir/$out_name.drc.rpt
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+
+# ANTENNAS
+set rounds 0
+while {[check_antennas -report_file $report_dir/$eco_name.antenna_$rounds.txt] && $rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  detailed_placement
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+  incr rounds
+}
+write_db $build_dir/$eco_out.odb
+write_verilog $build_dir/$eco_out.v
+
+# CHECKS
+set report [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco round: $violations routing violations, $rounds antenna rounds"
+set antennas [check_antennas -report_file $report_dir/$out_name.antenna.txt]
+if {[check_macros] + [check_supplies $supply_nets]} {
+  error "the design fails its checks after the ECO round"
+}
+set out [open $build_dir/$eco_out.route w]
+puts $out "violations $violations antenna_nets $antennas cells $changed_insts"
+close $out
