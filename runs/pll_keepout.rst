@@ -9,8 +9,7 @@ PLL keep-out and VDDA check
 
     openroad -python -no_init -exit scripts/pll_keepout.py [DATABASE] [--geometry-only] [--current-ma MA] [--work DIR]
 
-The default database is ``build/ecf_top/3_place.odb``. The final database is given on the command line once it
-exists.
+The default database is ``build/ecf_top/3_place.odb``; ``make keepout-final`` gives it the final one.
 
 .. list-table::
    :header-rows: 1
@@ -171,18 +170,41 @@ another current were checked without ``--geometry-only``.
      - ``ir`` fails with ``unparsed result, no net, Worstcase IR drop, Supply voltage, u_pll/VDDA in
        3_place.VDDA.voltage.csv, 3_place.VDDA.sp``, exit 1
 
+Routed top, second pass
+-----------------------
+
+``make keepout-final`` on ``build/ecf_top/6_final.odb`` (second pass, ECO stage of commit ``cf37ac1``) first
+failed on ``routing``: the 21 signal wires of the PLL's pins on ``Metal2`` run straight north from the pin edge
+(y = 163.59 um) to 184.48 to 186.58 um, past the keep-out's north edge at 183.78 um, and the pin-access rule
+asked the whole wire, not its part inside the keep-out, to lie in the access strip. The rule now clips each
+shape to the keep-out before it compares it with the strip. The run after that change:
+
+::
+
+    PASS     database       u_pll placed at (2.40, 3.78, 162.40, 163.78) um, 160 x 160 um; keep-out (-17.60, -16.22, 182.40, 183.78) um
+    PASS     cells          0 of 138642 instances overlap the keep-out
+    PASS     vdda           VDDA joins u_pll/VDDA, block pin VDDA on the south edge and 1 TopMetal2 strap, in one piece
+    PASS     routing        21 of 1818860 shapes lie below TopMetal2 inside the keep-out, 21 of them on the 21 signal nets of u_pll within their pins' access
+    PASS     topmetal1      0 TopMetal1 shapes over the keep-out
+    PASS     vdda-isolation no shape of VDD or VSS or any other net touches the 3 VDDA shapes on TopMetal2 or the cuts below them
+    PASS     ir             0.236 mV (0.020% of 1.2 V) at u_pll/VDDA drawing 4 mA, limit 24 mV (2%); fed at (32.40, 3.89) on TopMetal2
+    KEEPOUT PASS build/ecf_top/6_final.odb, 0 failed
+
+The five bad copies of the placed top were checked again with the changed rule and failed as before: each
+with exit 1, on the same items (``bad_wires``: ``routing``, with the same six shapes and the first
+``pll_lock`` wire again passing as pin access).
+
 Not checked
 -----------
 
-- The final database does not exist yet, so the IR item has run only on the placed top.
 - PSM draws the PLL's current at one node in the middle of its pin. Drawn at the pin's north end instead, it
   would cross about 7.8 squares, roughly 0.45 mV by hand.
 - The supply is taken at 1.2 V and the current is set on the instance. The Liberty's 4.8 mW on ``VDDA`` is not
   compared with it.
 - The PLL's return through its ``VSS`` strap is not analysed here, and current density on the strap is not judged.
 - Resistance is the technology LEF's (0.0145 ohm per square on ``TopMetal2``), without the flow's ``set_layer_rc``.
-- The placed top has no signal wires, so the pin access rule has met only the wires of the bad copy. It lets a
-  PLL net run across the whole strip on ``Metal2``, not only above its own pin.
+- The pin access rule lets a PLL net run across the whole strip on its pin's layer, not only above its own
+  pin, and it judges a wire that leaves the keep-out only by its part inside.
 - Only touching shapes count as joined to ``VDDA``. Spacing to the strap is left to DRC.
 - The PLL's own LEF content (its obstructions up to ``TopMetal1``) is not judged, and its pins are taken as their
   bounding boxes.

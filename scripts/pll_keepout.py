@@ -62,6 +62,10 @@ def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
+def clip(box, window):
+    return (max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3]))
+
+
 def contains(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
@@ -203,7 +207,10 @@ def check_routing(block, pll, keepout, shapes, total, report):
             continue
         counted += 1
         name = net.getName() if net is not None else None
-        if any(layer.getName() == pin_layer and contains(region, box) for pin_layer, region in access.get(name, [])):
+        # A wire to a pin may run on past the keep-out's edge: only its part inside the keep-out is judged.
+        inside_part = clip(box, keepout)
+        if any(layer.getName() == pin_layer and contains(region, inside_part)
+               for pin_layer, region in access.get(name, [])):
             allowed += 1
             continue
         inside.append(f"{kind} of {name or 'no net'} on {layer.getName()} at {microns(block, box)}")
