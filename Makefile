@@ -140,10 +140,10 @@ endef
 ROUTE_LIB := flow/lib/global_route.tcl flow/lib/detail_route.tcl flow/lib/final.tcl
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),4_1_cts,3_place,flow/lib/cts_tree.tcl,flow/ecf_band/clock.tcl))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),4_cts,4_1_cts,flow/lib/cts_repair.tcl,flow/lib/clock_fanout.tcl))
-$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_1_grt,4_cts,flow/lib/global_route.tcl,))
+$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_1_grt,4_cts,flow/lib/global_route.tcl,flow/lib/mode_hold.tcl))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_3_route,5_2_route,flow/lib/antenna_route.tcl,))
-$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_4_eco,5_3_route,flow/lib/eco.tcl,flow/lib/extract.tcl flow/lib/scan_names.tcl))
+$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_4_eco,5_3_route,flow/lib/eco_corners.tcl,flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/scan_names.tcl))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),6_final,5_4_eco,flow/lib/final.tcl,))
 
 # GDS
@@ -236,8 +236,6 @@ $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),4_cts,4_1_cts,flow/lib/cts_r
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_1_grt,4_cts,flow/lib/global_route_top.tcl,flow/lib/mode_hold.tcl))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_3_route,5_2_route,flow/lib/antenna_route.tcl,))
-# The top's ECO runs in rounds on each corner's parasitics and keeps its best database
-# (flow/lib/eco_corners.tcl); the band's routed result still stands on the single round of flow/lib/eco.tcl.
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_4_eco,5_3_route,flow/lib/eco_corners.tcl,flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/scan_names.tcl))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),6_final,5_4_eco,flow/lib/final.tcl,))
 

@@ -111,12 +111,11 @@ if {$ecf_mode eq "flow"} {
   set_input_delay {*}$ref_outside -max 20.0 [get_ports {test_mode scan_en}]
   set_input_delay {*}$ref_outside -min 0.0 [get_ports {test_mode scan_en}]
 
-  # The flow times the shift paths on the functional clocks, where test pins and scan data cross from ref_clk
-  # into core registers. This bound takes the place of the crossing bound on those paths, so that they keep
-  # their shift budget. The chain outputs count from core_clk, whose functional period would otherwise
-  # bound them in place of the shift period.
-  set_max_delay $ref_period -ignore_clock_latency -from [get_ports {scan_in[*] test_mode scan_en}]
-  set_max_delay $ref_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  # The flow times the shift paths on the functional clocks, where the test pins cross from ref_clk into
+  # core registers. This bound takes the place of the crossing bound on those paths, so that they keep their
+  # shift budget. The chain ports keep the budgets above, as sign-off's shift mode times them: bounded by
+  # the shift period instead, scan_in[1] went unrepaired against its 1.5 ns and missed setup by 0.308 ns.
+  set_max_delay $ref_period -ignore_clock_latency -from [get_ports {test_mode scan_en}]
 }
 
 # RESETS

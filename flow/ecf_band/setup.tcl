@@ -34,6 +34,11 @@ set clock_source_pins {}
 set clock_root_pins {}
 set balanced_blocks {}
 
+# Shift runs both clock pins on ref_clk, and the band's ring tree (0.58 ns) then runs 1.8 ns ahead of its core
+# tree (2.42 ns): the second pass missed hold by 1.326 ns on 19 ring-to-core synchronizer first stages. Hold
+# is repaired again under shift's constraints (flow/lib/mode_hold.tcl).
+set ref_clock_modes {shift}
+
 # ROUTING
 set antenna_blocks {}
 set grt_setup_options {}

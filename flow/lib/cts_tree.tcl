@@ -27,8 +27,9 @@ foreach port $clock_ports {
   insert_buffer -net $port -buffer_cell sg13g2_buf_16 -buffer_name ${port}_pin_buffer -net_name ${port}_pin \
     -location [list [expr {[lindex $location 0] / double($dbu) + 6.0}] [expr {[lindex $location 1] / double($dbu)}]]
 }
-# A clock that a macro drives gets a buffer at the macro's pin: the top's PLL output reached the clock mux
-# over 1.3 mm of wire, 208 fF against the PLL's 100 fF.
+# A clock that a macro drives may get a buffer at the macro's pin here (clock_source_pins). The top's PLL
+# output, which reached the clock mux over 1.3 mm of wire (208 fF against the PLL's 100 fF), gets its own in
+# flow/ecf_top/clock.tcl.
 foreach pin $clock_source_pins {
   buffer_clock_pin $pin sg13g2_buf_16
 }

@@ -29,6 +29,12 @@ repair_timing -setup -setup_margin 0.02 -skip_last_gasp {*}$grt_setup_options
 remove_rebuffer_chains
 guard_macro_hold
 repair_timing -hold -hold_margin 0.05
+
+# HOLD IN THE MODES THAT RUN THE CORE REGISTERS ON REF_CLK
+if {[info exists ref_clock_modes] && [llength $ref_clock_modes] > 0} {
+  source flow/lib/mode_hold.tcl
+  repair_mode_hold $ref_clock_modes -global_routing
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair_timing.rpt
