@@ -21,6 +21,82 @@ tables that the script does not parse. Three kinds of message are known, and eac
 - ``u_pll/LOCK`` is no valid start point (Warning 1554), as the SDC says
 - no common period of ``core_clk`` and ``ref_clk`` in ``func`` (Warning 1010)
 
+Second pass, routed (extracted)
+-------------------------------
+
+``make flat-timing clock-tree`` on the sign-off outputs of the band's whole run (band of commit ``cf4f328``)
+and of the top's whole run (final top of commit ``cf37ac1``): the final netlists and each level's SPEF at the
+slow and fast corners. Every driver was annotated. ``flat-timing`` failed (exit 2) and ``clock-tree``
+passed; the runs took 25 and 12 minutes.
+
+.. list-table:: Flat timing, second pass (ns)
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - port budgets
+   * - slow ``func``
+     - -0.499 / -37.695 (``u_solver/u_pipeline.g_stage[16].u_stage.out_tag[7]_reg/Q`` to
+       ``u_solver/g_off[3].stored_re[1]_reg/D``, as in the top's own run)
+     - +0.141
+     - 3 of 15 fail: ``cov_data`` 1.834, ``cov_valid`` 1.778, ``samp_ready`` 1.650 inside against 1.5
+   * - slow ``bypass``
+     - met
+     - -0.751 / -59.7 (``u_band1/u_ring/core_running_reg/Q`` to ``u_band1/u_ring/u_run_sync.sync_stage1_reg/D``)
+     - the same 3
+   * - slow ``shift``
+     - met
+     - -0.751 / -59.8 (the same path)
+     - the same 3, and ``scan_in`` 1.791 inside against 1.5 at ``u_band0/scan_in[1]``
+   * - fast ``func``
+     - met
+     - met
+     - all pass
+   * - fast ``bypass`` and ``shift``
+     - met
+     - -0.288 / -25.2 (the same path)
+     - all pass
+
+The hold misses are the band's own ``shift`` misses (its ring tree runs 1.7 ns ahead of its core tree), which
+``bypass`` shows flat as well, since the top drives both band clock pins from ``ref_clk`` there too; the band's
+own ``bypass`` mode takes the two clocks as asynchronous. The output budgets hold in the band's own sign-off,
+whose output delays count from the band's mean clock arrival; flat, the launch register's offset from that mean
+is added, and every flat path meets with over 2.5 ns to spare.
+
+.. list-table:: Clock trees at the register pins, second pass, slow corner, ``func`` (ns)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - latency min / mean / max
+     - skew
+   * - band alone
+     - ``core_clk``, 6,023 registers
+     - 2.059 / 2.320 / 2.602
+     - 0.543
+   * - band alone
+     - ``ref_clk``, 129 registers
+     - 0.604 / 0.612 / 0.617
+     - 0.013
+   * - top alone (bands as views)
+     - ``core_clk``, 4,319 registers
+     - 1.021 / 3.865 / 4.312
+     - 3.291
+   * - flat
+     - ``core_clk``, 28,407 registers
+     - 2.980 / 3.588 / 4.312
+     - 1.331
+   * - flat
+     - ``ref_clk``, 600 registers
+     - 4.850 / 5.022 / 5.359
+     - 0.509
+
+The top alone counts the bands' clock pins, fed early from the tree, among its ``core_clk`` sinks: its minimum
+of 1.021 ns is such a pin; flat, the registers behind them arrive from 2.98 ns. At the fast corner the flat
+``core_clk`` skew is 0.565 ns. No SDC limits clock slew, so the script reports it as not applicable; sign-off's
+clocks check held both levels to 150 ps at the typical corner and passed on the top.
+
 Port budgets
 ------------
 
@@ -258,8 +334,8 @@ annotated, the first u_pll/CLK_OUT``.
 What this run does not show
 ---------------------------
 
-- No figure above comes from extracted parasitics or a routed layout. Every session must be run again
-  on the sign-off outputs, and only that run counts.
+- The first runs above came from placed netlists; only the second-pass section comes from extracted
+  parasitics and routed layouts.
 - The inside time leaves out the derate on the clock tree (0.06 to 0.22 ns on the placed band), which
   only the band's own check holds. Hold budgets at the band ports (the 0 ns minimum delays) are not
   compared, only flat hold slack.

@@ -177,6 +177,9 @@ What this run does not show
   of the shift mode.
 - The runs above are on placed netlists, before the clock tree. The routed band of the second pass
   (``build/ecf_band/6_final.logic.v``, commit ``cf4f328``) passes too: two chains of 3,073 flops, 6,146 flops
-  on chains, 69 s. The routed second-pass top has not been run yet.
+  on chains, 69 s. ``make scan-shift-final`` on the final second-pass top (ECO of commit ``cf37ac1``) with
+  that band passed as well: eight chip chains of 3,622 to 3,625 flops (0.1% spread), 28,979 flops on chains,
+  8 lockup latches, each of the eight band chains behind one top segment of 549 flops; the whole target took
+  4 minutes.
 - Only shift is simulated. Capture and the cones that it loads are not.
 - ``make scan-shift`` and ``make scan-shift-final`` run the script on the placed and the final netlists.

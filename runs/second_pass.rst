@@ -180,5 +180,139 @@ repair put ``sg13g2_buf_1`` cells on long solver nets (``u_solver/wire26829`` at
 ``u_solver/fanout26828`` at 1.48 ns on 234 fF, on ``u_solver/decode_class[5]_reg`` to
 ``u_solver/u_pipeline.x[507]_reg``), sized on global routes that the detailed router then lengthened. The
 stage was accepted as it stands, since it checks no slack; the next pass makes it keep the routed database
-when its result is worse, and repairs again on the ECO's own extraction. Sign-off has not run on the top's
-final database of this pass (``6_final.odb`` and its GDS exist).
+when its result is worse, and repairs again on the ECO's own extraction. That final database was replaced as
+below before sign-off ran on it.
+
+ECO stage in rounds at each corner's RC (commit ``cf37ac1``)
+------------------------------------------------------------
+
+Sign-off's parasitics are the kit's nominal extraction with the capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast one (the ``*C_UNIT`` lines of its SPEF files; its ``corners`` check says so). The top's
+ECO stage (``flow/lib/eco_corners.tcl``, ``flow/lib/eco_round.tcl``) now reads the flow's own extraction so
+scaled, one file a corner, and runs in rounds, each in a session of its own: time the input, repair it, route
+what changed, extract and time the result; the stage keeps the best database, the routed input included. A
+round buffers the register clock pins whose typical slew is within 5 ps of the 150 ps limit, repairs hold and
+setup with no electrical repair (whose margins had put ``sg13g2_buf_1`` cells on long nets), and repairs hold
+again under the ``bypass`` and ``shift`` constraints on placement estimates.
+
+.. list-table:: Top ECO rounds, flow timing at the corners' RC (ns)
+   :header-rows: 1
+
+   * - database
+     - setup WNS / TNS (slow)
+     - hold (fast)
+     - clock pins over 145 ps (typical)
+     - note
+   * - ``r0``, routed (``5_3_route``)
+     - -0.569 / -36.015
+     - -0.005
+     - 4
+     - equal to sign-off's own run on the same database (-0.56913, TNS -36.01, hold -0.00511)
+   * - ``r1``, one round
+     - -0.499 / -37.695
+     - +0.042
+     - 0
+     - one ``sg13g2_buf_8`` on the four far clock pins of a leaf net; 58 hold, 33 ``bypass`` and 1 ``shift`` hold
+       buffers, 32 cells resized; 122 cells changed, 244 nets rerouted, 0 router violations; kept
+   * - ``r2`` (a second round)
+     - stopped
+     -
+     -
+     - the resizer stopped on ``RSZ-0074`` (no tree from the global routes for a net that ``r1`` had rerouted);
+       the stage runs one round
+   * - ``r1`` with the wire RC scaled to the corners and 0.3 ns of setup margin (trial)
+     - -0.570 / -50.066
+     - +0.043
+     - 0
+     - 222 cells changed; worse, not taken
+
+Every setup miss left starts at one register, ``u_solver/u_pipeline.g_stage[16].u_stage.out_tag[7]_reg``
+(the result kind), and runs through the write-back decode, one of the 31-bit sum and difference adders, the
+saturation and the role mux to the off-diagonal and vector registers (worst: ``u_solver/g_off[3].stored_re[1]_reg/D``,
+some 45 cells in one cycle). Repair at this stage moves such a path by tenths of a nanosecond at most; a
+register after the write-back adders, in the solver RTL, is the next step.
+
+Top of the second pass, whole sign-off
+--------------------------------------
+
+``signoff run signoff/ecf_top.toml -j 8 --record`` on ``build/ecf_top/6_final.odb`` and its GDS (ECO stage of
+commit ``cf37ac1``, band views of commit ``cf4f328``). The band's whole run ran beside it (see below); the
+top's ``lvs`` check, which looks for the band's own passing run, found the band's folder emptied by that run
+and ended in ERROR (``inside/ecf_band: nothing shows that this macro is clean``).
+
+.. list-table:: Worst slack (ns), final top of the second pass
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast
+     - hold slow / typical / fast
+   * - ``func``
+     - -0.499 (264 of 9,220 endpoints, TNS -37.7) / +2.820 / +3.583
+     - +0.141 / +0.093 / +0.042
+   * - ``bypass``
+     - +16.095 / +17.436 / +18.261
+     - +0.141 / +0.093 / +0.042
+   * - ``shift``
+     - +16.095 / +17.436 / +18.261
+     - +0.141 / +0.069 / -0.0025 (1 endpoint, ``scan_in[7]`` to ``u_solver/g_v[11].stored_im[9]_reg/SCD``)
+
+Clocks passed every item (clock-pin slew at the typical corner and ``ref_clk`` port registers in every mode);
+electrical, parasitics, corners, sdc, constrained and exceptions passed. The ``shift`` miss of -0.239 ns that
+the routed database showed at ``scan_in[7]`` was an artifact of that database: there the scan port buffers'
+nets kept their bracketed names, which sign-off's SPEF reader does not match, so they were timed with no wire;
+the final stage renames them (``flow/lib/scan_names.tcl``), and the wire's 0.35 ns then count.
+
+Other checks of the run: lock, design, size, placement, structure, crossings, antenna, grid, bench (15 runs,
+48 s in all), equiv (with the band ``scan_in`` pins held at 0), coverage, routing, macros, power, gatesim (24
+runs, on the synthesized and final netlists; the first pass failed it), ir and mutants passed. rtl passed
+every item but a pending row that no longer matched a miss (the solver registers now pair with the RTL's).
+
+
+Band for its next pass (trial build, commit ``6ea9a1e``)
+--------------------------------------------------------
+
+The band's flow changed in three ways: hold is repaired again at global routing under the ``shift``
+constraints (``flow/lib/mode_hold.tcl``, as the top does for ``bypass`` and ``shift``); the flow's constraints
+bound only ``test_mode`` and ``scan_en`` by the shift period and leave the chain ports on their 1.5 ns budgets;
+and the band takes the top's ECO stage (rounds at each corner's RC). A build of the band from these files,
+outside this tree's ``build/``, gave:
+
+.. list-table:: Band trial build, flow figures (ns)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS (slow)
+     - hold
+     - note
+   * - ``5_1_grt``
+     - -0.014 / -0.015
+     - +0.027
+     - ``shift`` hold -1.380 to -0.207 ns with 144 cells
+   * - ``5_4_eco`` ``r0`` (routed, at the corners' RC)
+     - -0.236 / -3.441
+     - +0.005
+     - 3 clock pins near the slew bound
+   * - ``5_4_eco`` ``r1``, kept
+     - -0.210 / -0.331
+     - +0.051
+     - no clock pin near the bound
+
+``signoff run signoff/ecf_band.toml --only slack,clocks,crossings,electrical`` on that build:
+
+::
+
+    PASS  crossings    10 of 10 items passed, 65 s
+    PASS  electrical   28 of 28 items passed, 366 s
+    FAIL  slack        57 of 61 items passed, 367 s
+            fail pending/hold/shift/*: nothing fails under the pending row ecf_band:slack:hold/shift/*: remove the row
+            fail setup/func/slow_1p08V_125C: -0.12402 ns (at least 0), flow_ready to u_output/occupied_reg/D; 2 of 12710 endpoints miss, by 0.1593 ns in all
+            fail setup/bypass/slow_1p08V_125C: -0.12402 ns (at least 0), flow_ready to u_output/occupied_reg/D; 2 of 12710 endpoints miss, by 0.1593 ns in all
+            fail setup/shift/slow_1p08V_125C: -0.12402 ns (at least 0), flow_ready to u_output/occupied_reg/D; 2 of 12707 endpoints miss, by 0.1593 ns in all
+    FAIL  clocks       24 of 25 items passed, 665 s
+            fail pending/slew/*/typ_1p20V_25C: nothing fails under the pending row ecf_band:clocks:slew/*/typ_1p20V_25C: remove the row
+    figures: period_ns=40 setup_slack_ns=-0.12402 hold_slack_ns=0.050565
+
+Every hold item passed, the ``shift`` hold misses and clock slew among them, and the ``shift`` setup miss on
+``scan_in[1]`` is gone; the failures on pending rows only say that those rows no longer match a miss. The one
+miss left is the ``flow_ready`` input inside its 3.0 ns budget. The whole run of this band, its views and the
+top on them have not run.
