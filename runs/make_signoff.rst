@@ -1,0 +1,41 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff`` rebuilds both levels from their RTL to GDS, runs ``signoff run`` whole on each and then the
+project's own checks (``four-state``, ``scan-shift-final``, ``keepout-final``, ``targets-final``,
+``flat-timing``, ``clock-tree``), and writes each verdict to ``build/signoff/summary.txt``. The band's sign-off
+runs beside the top's build.
+
+Run at commit ``01cc01d``
+-------------------------
+
+A fresh clone of commit ``01cc01d`` with an empty ``build/``, started at 20:32 and run at the lowest CPU
+priority beside the other work of the day (8 threads for each OpenROAD stage). Stage times from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stages and seconds
+   * - ``ecf_band``
+     - synthesis 83, floorplan 14, global placement 165, placement 124, tree 69, tree repair 208, global route
+       503, detailed route 2,023, antenna rounds 702, ECO 1,429, final 196, GDS 12, views 152 + 145 + 98
+   * - ``ecf_top``
+     - synthesis 96, floorplan 36, global placement 945, placement 342, tree 106, tree repair 2,224, global
+       route 1,793; detailed routing was running when this record was written
+
+What it has shown so far:
+
+- The band's final netlist (``6_final.v``) and its slow view (``abstract/ecf_band_slow.lib``) are byte for byte
+  those of the band built step by step in the working tree (commit ``cf4f328``), at the same thread count.
+  The two GDS files differ; their content has not been compared.
+- The band's whole sign-off in that run ended in ``SIGNOFF OPEN ecf_band``: 26 checks passed, slack and clocks
+  open on their pending rows, as in the working tree's run.
+
+Not shown yet:
+
+- The top's routing, ECO, final stage and GDS, its sign-off and the own checks of that run. Commit ``01cc01d``
+  still has the single-round ECO stage that made the top's setup worse; later commits replace it
+  (``cf37ac1``) and change the band's flow (``6ea9a1e``). The run's folder is kept; rerun on a later commit,
+  ``make`` redoes only the stages whose inputs' content changed: here the band from its floorplan on (its
+  constraints changed) and the whole top.

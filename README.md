@@ -85,7 +85,8 @@ Open, in the order we will take them (each with its figure in `signoff/pending`)
 - Flat timing (`make flat-timing`): three band outputs (`cov_valid`, `cov_data`, `samp_ready`) take more than
   their 1.5 ns budget inside the band at the slow corner (up to 1.834 ns), with flat slack to spare; see
   [runs/flat_timing.rst](runs/flat_timing.rst).
-- `make signoff` from a clean checkout has run as far as the top's routing; its record is not yet complete.
+- `make signoff` from a clean checkout (commit 01cc01d) reproduced the band byte for byte and its sign-off
+  verdict, and had reached the top's detailed routing when this tree landed ([runs/make_signoff.rst](runs/make_signoff.rst)).
 - The band's Liberty view carries no power; sign-off's power and IR at the top add each band's own run's
   power instead.
 - The top bench has not been timed on a quiet machine; under load it took 47 and 48 s against 40 s.
