@@ -111,3 +111,12 @@ power (39.27 mW), gatesim, macros, ir (1.30 mV, 0.108%), mutants, rtl, lvs and d
 Other figures: 50,144 placed cells (902,307 um2), sign-off utilisation 64.8%, the plan's 53.2%
 (``make targets-final``), wire 2,484,761 um, clock latency 2.320 ns and skew 0.543 ns (``core_clk``, slow),
 port skew 0.135 ns.
+
+Second pass, run again
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ecf_band.toml -j 6 --record`` on the same band (commit ``cf4f328``), after the pending rows
+that no longer matched a miss had been removed, in 4,319 s: ``SIGNOFF OPEN ecf_band``, 26 checks passed, slack
+and clocks open on their rows with the figures above; levels, goals, faults and record not applicable. The
+whole run of ``make signoff`` from a clean checkout of commit ``01cc01d`` gave the same verdict
+([make_signoff.rst](make_signoff.rst)).

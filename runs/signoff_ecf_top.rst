@@ -88,3 +88,41 @@ Misses and causes
 - Clocks: the gate balance's delay cells drive whole leaf nets (``sg13g2_dlygate4sd1_1`` at 505 ps on six
   registers), and ``ref_clk``'s tree is not balanced with the core tree, which ``bypass`` and ``shift`` time as
   one clock.
+
+Second pass
+-----------
+
+``signoff run signoff/ecf_top.toml -j 8 --record --out build/signoff/p2_top`` on the final top of the second
+pass (``6_final.odb`` and ``6_final.gds`` from the ECO stage of commit ``cf37ac1``, with the band of commit
+``cf4f328`` and its own passing run), whole, in 2,986 s: ``SIGNOFF FAIL ecf_top``, 26 checks passed; rtl,
+slack and clocks failed, levels open. rtl and clocks failed only on pending rows that no longer matched a miss,
+and slack on two such rows besides its two misses; the rows have since been updated.
+
+.. list-table:: Worst slack (ns), final top of the second pass
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast
+     - hold slow / typical / fast
+   * - ``func``
+     - -0.499 (264 of 9,220 endpoints, TNS -37.7) / +2.820 / +3.583
+     - +0.141 / +0.093 / +0.042
+   * - ``bypass``
+     - +16.095 / +17.436 / +18.261
+     - +0.141 / +0.093 / +0.042
+   * - ``shift``
+     - +16.095 / +17.436 / +18.261
+     - +0.141 / +0.069 / -0.0025 (1 endpoint, ``scan_in[7]``)
+
+Passed: design, size, placement, structure, crossings, antenna, grid, parasitics, electrical, corners, bench
+(15 runs, 48 s), equiv (band ``scan_in`` pins held at 0), coverage (99.26% lines, 97.80% branches), routing
+(0 violations, 3,249,267 um of wire), macros, constrained, exceptions, sdc, gatesim (24 runs, which the first
+pass failed), power (188.8 mW in the workload, each band's own run included), drc (590 rules of the main
+deck, 0 markers; each band inside as its own passing run), lvs (0 opens, 0 shorts; the PLL a black box), ir
+(VSS 1.21 mV, 0.101%; VDD 0.702 mV; ``VDDA`` 0.236 mV), mutants (29 of 30, 18 of 20) and goals. Clocks passed
+every item, the clock-pin slew at the typical corner among them. rtl paired every register with the RTL; 4 of
+13,726 compare points rest on 20,000 random cycles. levels is open: the band's own run ends in SIGNOFF OPEN.
+
+An earlier whole run on the same database, started beside the band's own run, found the band's folder emptied
+by it: lvs ended in ERROR (``nothing shows that this macro is clean``), and the DRC deck read the four bands
+flat and had not finished after 100 minutes, so it was stopped. Each level's run now goes after the band's.

@@ -38,13 +38,13 @@ of its second pass (final database from the ECO stage of commit cf37ac1, with th
 | outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (1.46:1); band 2,398.56 x 1,009.26 um | [runs/top_floorplan.rst](runs/top_floorplan.rst), band sign-off run |
 | channels | at most 30 um, no cells | 20 um | same |
 | scan | full scan, chains within 10% | routed band: 2 chains of 3,073 flops; final second-pass top: 8 chip chains of 3,622 to 3,625 flops (0.1% spread), 28,979 flops, each through one band chain | `make targets-final`; `make scan-shift-final` on the band of cf4f328 and the top of cf37ac1, [runs/scan_shift.rst](runs/scan_shift.rst) |
-| coverage | 90% of lines and branches at each level | band 99.88% and 99.72%; top 99.26% and 97.80% | sign-off runs |
-| mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | sign-off runs, [runs/mutants.rst](runs/mutants.rst) |
-| bench time | twelve runs under 40 s together | 47 s and 34 s measured under load; not timed on a quiet machine | top bench runs |
-| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band 1.30 mV (0.108%); top, second pass: sign-off's ir check passes on VDD, VSS and `VDDA`; `VDDA` 0.236 mV (0.020%) at 4 mA on the routed top (`make keepout-final`) | sign-off runs, [runs/pll_keepout.rst](runs/pll_keepout.rst) |
-| power | (reported) | band 39.27 mW in the workload; top 187 mW (first pass, with each band's own run) | sign-off runs |
-| DRC, LVS, antennas | clean | band: 0 DRC markers (main and extra rules), LVS clean, 0 antenna nets, 0 router violations. Top, first pass: 0 DRC markers (main rules), LVS clean with bands and PLL as black boxes, 0 antenna nets, 0 router violations | sign-off runs |
-| sign-off | SIGNOFF PASS at every level and flat | band FAIL (slack and clocks open; electrical and record failed only on rows since removed). Top, first pass: FAIL (gatesim; equiv, rtl, slack, clocks, electrical, levels open) | see the run records |
+| coverage | 90% of lines and branches at each level | band 99.88% and 99.72%; top 99.26% and 97.80% (second pass) | sign-off runs |
+| mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20; top 29 of 30, 18 of 20 (second pass) | sign-off runs, [runs/mutants.rst](runs/mutants.rst) |
+| bench time | twelve runs under 40 s together | band 34 s, top 48 s (second-pass run), both measured under load; not timed on a quiet machine | sign-off runs |
+| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band 1.30 mV (0.108%); top, second pass: VSS 1.21 mV (0.101%), VDD 0.702 mV (0.059%), `VDDA` 0.236 mV (0.020%) | sign-off runs; `make keepout-final`, [runs/pll_keepout.rst](runs/pll_keepout.rst) |
+| power | (reported) | band 39.27 mW in the workload; top 188.8 mW (second pass, with each band's own run) | sign-off runs |
+| DRC, LVS, antennas | clean | band: 0 DRC markers (main and extra rules), LVS clean, 0 antenna nets, 0 router violations. Top, second pass: 0 DRC markers (main rules, 590 rules; the band inside as its own signed-off run), LVS clean with the PLL as a black box, 0 antenna nets, 0 router violations | sign-off runs |
+| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF OPEN (slack and clocks; run again at ac148f7). Top, second pass: SIGNOFF FAIL, 26 checks passed; slack fails on -0.499 ns of setup and -0.0025 ns of `shift` hold, and rtl, slack and clocks on pending rows that no longer matched a miss (since updated); levels open. Flat: fails (`make flat-timing`) | [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst), [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst) |
 
 ## Status
 
