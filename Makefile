@@ -334,8 +334,9 @@ SUMMARY := build/signoff/summary.txt
 OWN_CHECKS := four-state scan-shift-final keepout-final targets-final flat-timing clock-tree
 
 .PHONY: signoff signoff-levels signoff-band signoff-top $(addprefix own-,$(OWN_CHECKS))
-# The band's sign-off runs beside the top's build (-j2); a level whose build fails leaves no verdict, and
-# the summary then says MISSING for it.
+# The band's sign-off runs beside the top's build (-j2); the top's waits for it, since the top's drc and lvs
+# take the band as its own passing run (read beside it, they found the band's folder emptied). A level whose
+# build fails leaves no verdict, and the summary then says MISSING for it.
 signoff:
 	@mkdir -p build/signoff
 	@: > $(SUMMARY)
@@ -348,7 +349,7 @@ signoff:
 
 signoff-levels: signoff-band signoff-top
 signoff-band: band-final band-abstract
-signoff-top: top-final
+signoff-top: top-final signoff-band
 
 signoff-band signoff-top: signoff-%:
 	@name=ecf_$*; signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) > build/signoff/$$name.out 2>&1; \
