@@ -35,7 +35,7 @@ of its second pass (final database from the ECO stage of commit cf37ac1, with th
 | band size | about 16,000 cells (limit file: 32,000) | 40,116 synthesized, 50,144 placed after routing; sign-off's size check passes | band sign-off run |
 | top size | about 14,000 cells (limit file: 28,000) | 47,008 synthesized (second pass); size check passes | top function run of the second pass |
 | band utilization | 52% on the final layout | 53.2% (`make targets-final`), sign-off's figure 64.8% | cf4f328 |
-| outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (1.46:1); band 2,398.56 x 1,009.26 um | [runs/top_floorplan.rst](runs/top_floorplan.rst), band sign-off run |
+| outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (11.57 mm2, 1.46:1); band 2,398.56 x 1,009.26 um. At exactly 52% the band (902,307 um2 of cells on the second pass) would need 1,735,206 um2 free, five more rows: band 2,398.56 x 1,028.16 um, die 2,817.60 x 4,180.68 um (11.78 mm2, 1.48:1) | [runs/top_floorplan.rst](runs/top_floorplan.rst), [runs/band_floorplan.rst](runs/band_floorplan.rst), band sign-off run |
 | channels | at most 30 um, no cells | 20 um | same |
 | scan | full scan, chains within 10% | routed band: 2 chains of 3,073 flops; final second-pass top: 8 chip chains of 3,622 to 3,625 flops (0.1% spread), 28,979 flops, each through one band chain | `make targets-final`; `make scan-shift-final` on the band of cf4f328 and the top of cf37ac1, [runs/scan_shift.rst](runs/scan_shift.rst) |
 | coverage | 90% of lines and branches at each level | band 99.88% and 99.72%; top 99.26% and 97.80% (second pass) | sign-off runs |
