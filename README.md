@@ -93,6 +93,10 @@ Open, in the order we will take them (each with its figure in `signoff/pending`)
 - Mutant survivors: three at each level, in [runs/mutants.rst](runs/mutants.rst).
 - The PLL view gives `LOCK` no arc, so the flow's check lists the lock synchronizer's first stage as
   unconstrained; sign-off times it through its `set_max_delay`.
+- Levels: the top's levels check stays open while the band's own run is not SIGNOFF PASS.
+- The ECO stage runs one round: a second round on the top stopped in the resizer (`RSZ-0074`, no tree from the
+  global routes for a net that the first round had rerouted). The stage's repair estimates changed nets on
+  the kit's nominal wire RC; a trial with that RC scaled to the corners and 0.3 ns of margin routed worse.
 - The top's own stage scripts still remove no rebuffer chains at global routing (the router crashes on it,
   `flow/lib/global_route_top.tcl`), and the band's global routing removes them outside the incremental route.
 
