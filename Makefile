@@ -188,8 +188,11 @@ TOP_SETUP := flow/ecf_top/setup.tcl
 TOP_ENV := BLOCK=ecf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) REMOVE_BUFFERS=$(REMOVE_BUFFERS)
 TOP_VIEWS := $(BAND)/abstract/ecf_band.lef $(BAND_VIEWS) $(wildcard views/ecf_pll/*.lef views/ecf_pll/*.lib)
 TOP_INPUTS := $(LIB_TCL) $(TOP_VIEWS) $(TOP_SETUP) $(TOP_SDC)
+# The solver's four write-back adders are mapped apart: mapped with the rest, their carry tree became a chain
+# of about 35 gates, the slow corner's worst path of the second pass.
+TOP_MAPPED_APART := 'ecf_solver_adder?ecf_top.u_solver.u_?_'
 TOP_SYNTH_ENV = TOP=ecf_top RTL_FILES="$(TOP_RTL)" BLACKBOXES="ecf_band ecf_pll" SLOW_LIBS="$(SLOW_CELLS) $(SRAM_SLOW)" \
-  PERIOD_PS=8695 ABC_SCRIPT=$(ABC_SCRIPT) ADDER=$(ADDER)
+  PERIOD_PS=8695 ABC_SCRIPT=$(ABC_SCRIPT) ADDER=$(ADDER) MAPPED_APART=$(TOP_MAPPED_APART)
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-route top-final clean-top
 top: $(TOP)/3_place.odb

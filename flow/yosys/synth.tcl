@@ -26,6 +26,13 @@ hierarchy -check -top $top
 select -set units $top/t:* %M A:liberty_cell %d A:blackbox %d
 setattr -mod -set keep_hierarchy 1 @units
 select -clear
+# Modules matched by MAPPED_APART (name patterns) keep their boundary through mapping and are dissolved into
+# their unit after it. synth's generic ABC pass skips them: run on a written-out 31-bit prefix adder, that pass
+# left a chain of 2.6 ns at the slow corner, while the cell mapping alone kept the tree at 1.1 ns.
+set mapped_apart [expr {[info exists ::env(MAPPED_APART)] ? $::env(MAPPED_APART) : ""}]
+foreach module $mapped_apart {
+  setattr -mod -set keep_hierarchy 1 $module*
+}
 flatten
 
 # GENERIC SYNTHESIS
@@ -34,7 +41,21 @@ set adder_map {}
 if {$::env(ADDER) ne "ripple"} {
   set adder_map [list -extra-map +/choices/$::env(ADDER).v]
 }
-synth -top $top -booth {*}$adder_map
+if {$mapped_apart eq ""} {
+  synth -top $top -booth {*}$adder_map
+} else {
+  # The same steps as synth's own, with its ABC pass on every module but those.
+  set others {}
+  foreach module $mapped_apart {
+    lappend others $module*
+    if {[llength $others] > 1} {
+      lappend others %u
+    }
+  }
+  synth -top $top -booth {*}$adder_map -noabc
+  abc {*}$others %n
+  opt -fast
+}
 
 # FLOPS AND LATCHES
 # Registers take the name of the signal they drive, so that constraints and scan can find them.
@@ -60,6 +81,13 @@ if {$::env(ABC_SCRIPT) eq "area"} {
   abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" {*}$abc_args
 } else {
   abc {*}$abc_args
+}
+foreach module $mapped_apart {
+  setattr -mod -unset keep_hierarchy $module*
+}
+if {$mapped_apart ne ""} {
+  flatten
+  opt_clean -purge
 }
 splitnets
 opt_clean -purge
