@@ -346,3 +346,79 @@ What this run does not show
   tighter, and it met with 7.99 ns to spare here.
 - The goal branch of ``clock_tree.tcl`` was tried only outside a session, since neither limits file has
   such a goal.
+
+Third pass, routed (extracted)
+------------------------------
+
+``make flat-timing`` and ``make clock-tree`` on the sign-off outputs of the band's whole run (band built from the
+files of commit ``6ea9a1e``) and of the top's whole run (top of commit ``0087e1e``). Every driver was
+annotated. ``flat-timing`` failed (exit 2) and ``clock-tree`` passed.
+
+.. list-table:: Flat timing, third pass (ns)
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - port budgets
+   * - slow ``func``
+     - -0.412 / -2.125 (``u_solver/u_pipeline.g_stage[16].u_stage.out_tag[6]_reg/Q`` to
+       ``u_solver/g_off[2].stored_re[16]_reg/D``, as in the top's own run)
+     - +0.033
+     - 2 of 15 fail: ``cov_valid`` 1.854, ``cov_data`` 1.852 inside against 1.5 (flat slack +2.430, +3.117)
+   * - slow ``bypass``
+     - +15.925
+     - -0.788 / -66.171 (``u_band2/u_ring/core_running_reg/Q`` to ``u_band2/u_ring/u_run_sync.sync_stage1_reg/D``)
+     - the same 2
+   * - slow ``shift``
+     - +15.925
+     - -0.788 / -66.179 (the same path)
+     - the same 2; ``scan_in`` and ``scan_out`` now within theirs
+   * - fast ``func``
+     - +3.521
+     - -0.063 / -0.322 (``g_stage[13].u_stage.out_tag[8]_reg`` to ``g_stage[14]``, as in the top's own run)
+     - all pass
+   * - fast ``bypass`` and ``shift``
+     - +18.162
+     - -0.289 / -28.4 (the same synchronizer path)
+     - all pass
+
+.. list-table:: Clock trees at the register pins, third pass, slow corner, ``func`` (ns)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - latency min / mean / max
+     - skew
+   * - band alone
+     - ``core_clk``, 6,023 registers
+     - 2.063 / 2.323 / 2.610
+     - 0.547
+   * - band alone
+     - ``ref_clk``, 129 registers
+     - 0.605 / 0.612 / 0.618
+     - 0.014
+   * - top alone (bands as views)
+     - ``core_clk``, 4,319 registers
+     - 1.022 / 3.990 / 4.647
+     - 3.625
+   * - flat
+     - ``core_clk``, 28,407 registers
+     - 2.986 / 3.644 / 4.647
+     - 1.661
+   * - flat, by copy
+     - ``core_clk`` mean in ``u_band0`` to ``u_band3``
+     - 3.885, 3.376, 3.246, 3.818
+     - 0.547 each
+   * - flat
+     - ``ref_clk``, 600 registers
+     - 4.833 / 5.005 / 5.326
+     - 0.493
+
+At the fast corner the flat ``core_clk`` skew is 0.749 ns. The band's own ``shift`` hold is met on repaired
+paths, while its ``ref_clk`` registers arrive 1.7 ns before its core registers inside the band. Flat, in
+``func``, the copies' core registers arrive at means of 3.2 to 3.9 ns and their ring registers at 5.0 ns; the
+clock-tree script reports ``func`` only, so the offset in ``bypass``, where the core tree hangs on ``ref_clk``
+through the clock mux, is not measured here; the synchronizer hold miss there is 0.788 ns. The four copies'
+core means spread over 0.64 ns, which the top's tree, balancing the band pins with the insertion that the
+band's view gives, does not see.

@@ -208,3 +208,11 @@ Not checked
 - Only touching shapes count as joined to ``VDDA``. Spacing to the strap is left to DRC.
 - The PLL's own LEF content (its obstructions up to ``TopMetal1``) is not judged, and its pins are taken as their
   bounding boxes.
+
+Third pass
+----------
+
+``make keepout-final`` on the final top of commit ``0087e1e`` passed every item: 0 of 140,160 instances in the
+keep-out, 25 of 1,880,096 shapes below ``TopMetal2`` inside it, all on the PLL's 21 signal nets within their
+pins' access, 0 ``TopMetal1`` shapes over it, ``VDDA`` in one piece and touched by no other net, and 0.236 mV
+(0.020%) of drop on ``VDDA`` at 4 mA.

@@ -181,5 +181,9 @@ What this run does not show
   that band passed as well: eight chip chains of 3,622 to 3,625 flops (0.1% spread), 28,979 flops on chains,
   8 lockup latches, each of the eight band chains behind one top segment of 549 flops; the whole target took
   4 minutes.
+- Third pass: ``make scan-shift-final`` on the band built from the files of commit ``6ea9a1e`` and the top of
+  commit ``0087e1e`` passed: band chains of 3,073 and 3,073 flops (6,146 on chains, 1 lockup latch); eight chip
+  chains of 3,622 to 3,625 flops (0.1% spread), 28,979 flops on chains, 8 lockup latches, each band chain
+  behind one top segment of 549 or 552 flops; the top's part took 177 s.
 - Only shift is simulated. Capture and the cones that it loads are not.
 - ``make scan-shift`` and ``make scan-shift-final`` run the script on the placed and the final netlists.

@@ -18,16 +18,16 @@ ecf_band,wire_length_um,2.48566e+06
 ecf_top,bench_eig_wait_max_cycles,1823
 ecf_top,bench_pixel_rate_mpps,46.009
 ecf_top,bench_solve_max_cycles,436
-ecf_top,cell_area_um2,776679
+ecf_top,cell_area_um2,784554
 ecf_top,core_area_um2,1.15255e+07
 ecf_top,die_area_um2,1.15665e+07
-ecf_top,excepted_endpoints,881
+ecf_top,excepted_endpoints,887
 ecf_top,exceptions,25
-ecf_top,hold_slack_ns,-0.002489
+ecf_top,hold_slack_ns,-0.062814
 ecf_top,max_delays_ns,48.695
 ecf_top,period_ns,40
-ecf_top,power_mw,188.766
-ecf_top,setup_slack_ns,-0.499377
-ecf_top,synth_cells,47008
-ecf_top,timed_endpoints,28652
-ecf_top,wire_length_um,3.24927e+06
+ecf_top,power_mw,188.587
+ecf_top,setup_slack_ns,-0.412395
+ecf_top,synth_cells,48051
+ecf_top,timed_endpoints,28655
+ecf_top,wire_length_um,3.4148e+06

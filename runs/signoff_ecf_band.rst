@@ -120,3 +120,59 @@ that no longer matched a miss had been removed, in 4,319 s: ``SIGNOFF OPEN ecf_b
 and clocks open on their rows with the figures above; levels, goals, faults and record not applicable. The
 whole run of ``make signoff`` from a clean checkout of commit ``01cc01d`` gave the same verdict
 ([make_signoff.rst](make_signoff.rst)).
+
+Third pass
+----------
+
+The band built from the files of commit ``6ea9a1e`` (hold repaired again under ``shift``'s constraints at
+global routing, the scan ports on their own budgets in the flow, the ECO stage): ``signoff run
+signoff/ecf_band.toml -j 7 --record``, whole, on ``build/ecf_band/6_final.odb`` and ``6_final.gds``. Verdict
+SIGNOFF FAIL: 26 checks passed; slack failed on ``flow_ready`` (-0.124 ns, worse than the pending row's
+-0.049 ns), and slack and clocks on pending rows that no longer matched a miss (``shift`` hold and clock-pin
+slew, both now met). Those rows are removed and the setup row carries the new figure.
+
+Passed: lock, design, size, structure, placement, equiv, bench, grid, antenna, parasitics, electrical,
+crossings, corners, coverage (99.88% lines, 99.72% branches), exceptions, constrained, sdc, routing (0 router
+violations), gatesim, macros, power (39.31 mW), ir (1.292 mV, 0.108%), lvs, rtl, mutants (29 of 30, 18 of 20)
+and drc (main and extra rules, 0 markers).
+
+.. list-table:: Worst slack (ns), third pass
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast
+     - hold slow / typical / fast
+   * - ``func``
+     - -0.124 (2 endpoints, 0.159 in all) / +0.585 / +0.803
+     - +0.164 / +0.100 / +0.051
+   * - ``bypass``
+     - -0.124 / +0.585 / +0.803
+     - +0.164 / +0.100 / +0.051
+   * - ``shift``
+     - -0.124 / +0.538 / +0.765
+     - +0.164 / +0.100 / +0.051
+
+- Setup: ``flow_ready`` to ``u_output/occupied_reg/D`` and ``u_output/count[3]_reg/D`` in every mode. The
+  input enters 5.695 ns after the clock of the register that its budget counts from, passes two hold buffers
+  (0.24 ns, the port's hold budget), and then the queue count's add, subtract and compare that lie behind
+  ``pop``; the capture register's clock comes 0.15 ns before the reference register's.
+- ``shift`` hold, which missed by 1.326 ns in the second pass, is met (+0.051 ns at the fast corner), as is
+  ``shift`` setup on the scan ports and the clock-pin slew limit (82 ps worst).
+
+Other figures: 50,318 placed cells (904,850 um2), sign-off utilisation 64.9%, wire 2,485,662 um, clock latency
+2.323 ns and skew 0.547 ns (``core_clk``, slow), port skew 0.134 ns.
+
+Third pass, run again
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ecf_band.toml -j 4 --record`` on the same band after the pending rows were updated, in
+4,552 s: ``SIGNOFF OPEN ecf_band``, 27 checks passed, slack open on its row with the figures above; levels,
+goals, faults and record not applicable.
+
+A trial build of the band with ``ecf_band_output`` forming both outcomes of ``pop`` ahead of ``flow_ready``
+(an RTL change not committed with this record, since the top of this pass is built on the views of the band
+above) met setup after routing: the routed band read +0.068 ns on the flow's nominal extraction before its
+ECO, where this build read -0.236 ns. ``signoff run --only slack,clocks,crossings,electrical`` on that trial
+(not a sign-off) read setup +0.067 ns (``func``, slow; +0.074 in ``bypass`` and ``shift``), hold +0.025 ns
+(fast, every mode), clock-pin slew 144.9 ps against 150, and passed crossings and electrical; slack and
+clocks failed there only on the pending rows that the trial's older checkout still had.

@@ -126,3 +126,46 @@ every item, the clock-pin slew at the typical corner among them. rtl paired ever
 An earlier whole run on the same database, started beside the band's own run, found the band's folder emptied
 by it: lvs ended in ERROR (``nothing shows that this macro is clean``), and the DRC deck read the four bands
 flat and had not finished after 100 minutes, so it was stopped. Each level's run now goes after the band's.
+
+Third pass
+----------
+
+``signoff run signoff/ecf_top.toml -j 8 --record`` on the final top of the third pass (``6_final.odb`` and
+``6_final.gds`` of commit ``0087e1e``, on the views of the band built from the files of commit ``6ea9a1e``,
+whose own whole run ends in SIGNOFF OPEN), whole, in 2,291 s: ``SIGNOFF OPEN ecf_top``, 28 checks passed;
+slack and levels open on their pending rows, frozen, rebuilt, faults and record not applicable.
+
+.. list-table:: Worst slack (ns), final top of the third pass
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast
+     - hold slow / typical / fast
+   * - ``func``
+     - -0.412 (37 of 9,221 endpoints, TNS -2.125) / +2.702 / +3.502
+     - +0.033 / -0.033 (2 endpoints) / -0.063 (8, 0.310 in all)
+   * - ``bypass``
+     - +15.925 / +17.308 / +18.162
+     - +0.033 / -0.033 / -0.063
+   * - ``shift``
+     - +15.925 / +17.308 / +18.162
+     - +0.033 / -0.033 / -0.063
+
+- Setup: ``u_solver/u_pipeline.g_stage[16].u_stage.out_tag[6]_reg/Q`` to ``u_solver/g_off[2].stored_re[16]_reg/D``
+  and ``u_solver/decode_entry[2]_reg`` to the pipeline's ``x`` and ``y`` input registers; the ECO stage's own
+  timing of the same database read the same -0.412 ns and TNS -2.125 ns.
+- Hold: ``u_pipeline.g_stage[13].u_stage.out_tag[8]_reg/Q`` to ``g_stage[14].u_stage.out_tag[8]_reg/D`` and
+  other tag bits between stages 9 to 14, the same in every mode.
+
+Passed: lock, design, size, antenna, placement, structure, grid, bench (15 items; 36.3 s of RTL simulation, under
+load), crossings, macros, equiv (83 outputs, 4,395 registers, 371 macro inputs; band ``scan_in`` pins held at
+0), parasitics, electrical, corners, coverage (99.26% lines, 97.80% branches), constrained, clocks (clock-pin
+slew 143.2 ps at the typical corner against 150), exceptions, sdc, routing (0 violations, 3,414,803 um of wire),
+gatesim (24 runs), power (188.6 mW in the workload, each band's own 39.31 mW included), ir (VSS 0.791 mV,
+0.066%; VDD 0.723 mV, 0.060%; ``VDDA`` 0.236 mV, 0.020%), drc (590 rules of the main deck, 0 markers), lvs
+(140,161 instances, 54,953 nets, 0 opens, 0 shorts; the PLL a black box), mutants (29 of 30, 18 of 20), rtl
+(4,434 of 4,438 registers proved, the rest in 64 random runs of 20,000 cycles without a difference) and goals.
+levels is open: the band's own run ends in SIGNOFF OPEN.
+
+Other figures: 51,247 placed cells (784,554 um2 with the bands' and PLL's area aside), clock latency 4.956 ns
+(``ref_clk`` in ``bypass``, slow) and skew 1.041 ns, port skew 0.205 ns.
