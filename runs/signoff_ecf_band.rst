@@ -176,3 +176,46 @@ ECO, where this build read -0.236 ns. ``signoff run --only slack,clocks,crossing
 (not a sign-off) read setup +0.067 ns (``func``, slow; +0.074 in ``bypass`` and ``shift``), hold +0.025 ns
 (fast, every mode), clock-pin slew 144.9 ps against 150, and passed crossings and electrical; slack and
 clocks failed there only on the pending rows that the trial's older checkout still had.
+
+The trial's change to ``rtl/ecf_band_output.sv``, as ``git diff`` gave it against the RTL of this pass. A
+Yosys run outside the flow (``equiv_make`` of the old and the new module, ``equiv_induct -seq 4``,
+``equiv_status -assert``) proved the two equal; the same run with ``popped_occupied`` compared against 1 in
+place of 0 stopped on one unproven cell. Sign-off's own equiv and rtl checks have not yet run on it:
+
+.. code-block:: diff
+
+   diff --git a/rtl/ecf_band_output.sv b/rtl/ecf_band_output.sv
+   index 38aab38..f689e7c 100644
+   --- a/rtl/ecf_band_output.sv
+   +++ b/rtl/ecf_band_output.sv
+   @@ -39,6 +39,19 @@ module ecf_band_output #(
+        end
+      end
+
+   +  // NEXT COUNT
+   +  // Both outcomes of pop are formed without flow_ready, which then only selects between them: the port has
+   +  // 3.0 ns inside the band, and the sum and compare behind the select missed it by 0.124 ns.
+   +  logic [3:0] count_kept;
+   +  logic [3:0] count_popped;
+   +  logic       kept_occupied;
+   +  logic       popped_occupied;
+   +
+   +  assign count_kept = count + {3'd0, word_valid};
+   +  assign count_popped = count_kept - 4'd1;
+   +  assign kept_occupied = count_kept != 4'd0;
+   +  assign popped_occupied = count_popped != 4'd0;
+   +
+      // QUEUE
+      // The projection issues a pixel only when a place is free, so a word never
+      // arrives at a full queue.
+   @@ -56,8 +69,8 @@ module ecf_band_output #(
+          if (pop) begin
+            read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
+          end
+   -      count <= count + {3'd0, word_valid} - {3'd0, pop};
+   -      occupied <= (count + {3'd0, word_valid} - {3'd0, pop}) != 4'd0;
+   +      count <= pop ? count_popped : count_kept;
+   +      occupied <= pop ? popped_occupied : kept_occupied;
+          word_taken <= pop;
+        end
+      end

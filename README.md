@@ -73,8 +73,7 @@ Open, in the order we will take them (each with its figure in `signoff/pending`)
   forming both outcomes ahead of `flow_ready`, was built as a trial of the band (not committed here, since the
   top of this pass stands on the views of the band above): `signoff run --only slack,clocks,crossings,electrical`
   on it read setup +0.067 ns, hold +0.025 ns and clock-pin slew 144.9 ps, with crossings and electrical passing
-  ([runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst)). Next: commit it with the band rebuilt, its whole
-  run, and the top on its views.
+  ([runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst)). The change is written out there. Next: take it into main with the band rebuilt, its whole run, and the top on its views.
 - Top `func` setup, -0.412 ns on 37 endpoints: from the solver's result-kind register
   (`u_pipeline.g_stage[16].u_stage.out_tag[6]_reg`) and `decode_entry[2]_reg`. Before the ECO the routed top
   read -1.012 ns on single-drive cells with wire loads up to 0.14 pF and slews up to 1.3 ns (the flow's
@@ -94,7 +93,8 @@ Open, in the order we will take them (each with its figure in `signoff/pending`)
   ([runs/make_signoff.rst](runs/make_signoff.rst)); it has not been run again on the third pass's commits.
 - The band's Liberty view carries no power; sign-off's power and IR at the top add each band's own run's
   power instead.
-- The top bench has not been timed on a quiet machine; under load it took 47 and 48 s against 40 s.
+- The top bench has not been timed on a quiet machine; under load sign-off gave 36.3 s of RTL simulation in the
+  third pass's run (47 and 48 s in the second pass's) against 40 s.
 - Mutant survivors: three at each level, in [runs/mutants.rst](runs/mutants.rst).
 - The PLL view gives `LOCK` no arc, so the flow's check lists the lock synchronizer's first stage as
   unconstrained; sign-off times it through its `set_max_delay`.
