@@ -180,7 +180,8 @@ clocks failed there only on the pending rows that the trial's older checkout sti
 The trial's change to ``rtl/ecf_band_output.sv``, as ``git diff`` gave it against the RTL of this pass. A
 Yosys run outside the flow (``equiv_make`` of the old and the new module, ``equiv_induct -seq 4``,
 ``equiv_status -assert``) proved the two equal; the same run with ``popped_occupied`` compared against 1 in
-place of 0 stopped on one unproven cell. Sign-off's own equiv and rtl checks have not yet run on it:
+place of 0 stopped on one unproven cell. ``signoff run --only lock,design,bench,mutants`` with it (the CI set, not a sign-off) passed: bench 5 of 5,
+mutants 29 of 30 and 18 of 20. Sign-off's own equiv and rtl checks have not yet run on it:
 
 .. code-block:: diff
 
