@@ -89,7 +89,7 @@ Open, in the order we will take them (each with its figure in `signoff/pending`)
   (`cov_valid`, `cov_data`) take 1.854 ns inside the band at the slow corner against their 1.5 ns budget, with
   flat slack to spare; see [runs/flat_timing.rst](runs/flat_timing.rst).
 - `make signoff` from a clean checkout (commit 01cc01d) reproduced the band byte for byte and its sign-off
-  verdict, and had reached the top's detailed routing when that session ended
+  verdict, and had reached the top's detailed routing when that run was stopped
   ([runs/make_signoff.rst](runs/make_signoff.rst)); it has not been run again on the third pass's commits.
 - The band's Liberty view carries no power; sign-off's power and IR at the top add each band's own run's
   power instead.
