@@ -39,6 +39,19 @@ module ecf_band_output #(
     end
   end
 
+  // NEXT COUNT
+  // Both outcomes of pop are formed without flow_ready, which then only selects between them: the port has
+  // 3.0 ns inside the band, and the sum and compare behind the select missed it by 0.124 ns.
+  logic [3:0] count_kept;
+  logic [3:0] count_popped;
+  logic       kept_occupied;
+  logic       popped_occupied;
+
+  assign count_kept = count + {3'd0, word_valid};
+  assign count_popped = count_kept - 4'd1;
+  assign kept_occupied = count_kept != 4'd0;
+  assign popped_occupied = count_popped != 4'd0;
+
   // QUEUE
   // The projection issues a pixel only when a place is free, so a word never
   // arrives at a full queue.
@@ -56,8 +69,8 @@ module ecf_band_output #(
       if (pop) begin
         read_pointer <= (read_pointer == 3'(DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
       end
-      count <= count + {3'd0, word_valid} - {3'd0, pop};
-      occupied <= (count + {3'd0, word_valid} - {3'd0, pop}) != 4'd0;
+      count <= pop ? count_popped : count_kept;
+      occupied <= pop ? popped_occupied : kept_occupied;
       word_taken <= pop;
     end
   end
