@@ -143,7 +143,7 @@ $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),4_cts,4_1_cts,flow/lib/ct
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_1_grt,4_cts,flow/lib/global_route.tcl,flow/lib/mode_hold.tcl))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_3_route,5_2_route,flow/lib/antenna_route.tcl,))
-$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_4_eco,5_3_route,flow/lib/eco_corners.tcl,flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/scan_names.tcl))
+$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_4_eco,5_3_route,flow/lib/eco_corners.tcl,flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/scan_names.tcl flow/lib/route_rc.tcl))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),6_final,5_4_eco,flow/lib/final.tcl,))
 
 # GDS
@@ -236,10 +236,10 @@ $(TOP)/3_place.odb: $(TOP)/3_place.sha
 # The top builds its tree and repairs in separate sessions (flow/lib/cts_repair.tcl says why).
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),4_1_cts,3_place,flow/lib/cts_tree.tcl,flow/ecf_top/clock.tcl))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),4_cts,4_1_cts,flow/lib/cts_repair.tcl,flow/lib/balance.tcl flow/lib/gate_balance.tcl flow/lib/ref_balance.tcl flow/lib/clock_fanout.tcl))
-$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_1_grt,4_cts,flow/lib/global_route_top.tcl,flow/lib/mode_hold.tcl))
+$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_1_grt,4_cts,flow/lib/global_route_top.tcl,flow/lib/mode_hold.tcl flow/lib/route_rc.tcl))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_3_route,5_2_route,flow/lib/antenna_route.tcl,))
-$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_4_eco,5_3_route,flow/lib/eco_corners.tcl,flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/scan_names.tcl))
+$(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),5_4_eco,5_3_route,flow/lib/eco_corners.tcl,flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/scan_names.tcl flow/lib/route_rc.tcl))
 $(eval $(call STAGE,$(TOP),$(TOP_ENV),$(TOP_INPUTS),6_final,5_4_eco,flow/lib/final.tcl,))
 
 # The PLL is a black box with no layout of its own; the bands carry the SRAMs' empty bit-cell frames.

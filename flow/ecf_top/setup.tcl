@@ -61,3 +61,15 @@ set antenna_blocks {ecf_band}
 set grt_setup_options {-repair_tns 10}
 # Global-route room kept free on each layer: Metal2 carries most pin access.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Capacitance scale of the layers per corner on the global routes (flow/lib/route_rc.tcl). On the
+# third-pass top, the nominal extraction of the routed nets over 40 fF came out at a median of 1.03 to 1.12
+# times their global-route estimate (90th percentile 1.33 to 1.41), and the nets behind the worst routed
+# paths up to 1.7 times: setup read -0.097 ns on the estimate and -1.012 ns routed. Read again with the
+# layers' capacitance scaled by 1.25 at the slow corner, that global-route database read -1.064 ns. The fast
+# corner takes sign-off's own factor.
+set route_cap_scale {slow 1.25 fast 0.88}
+# Hold uncertainty in the ECO on the clock pins behind its clock-slew buffers (flow/lib/eco_round.tcl). In
+# the third-pass top's ECO, the resizer put such a buffer's loads at 1.996 ns on the estimate, and they
+# were at 2.201 ns routed and extracted (fast corner), so the hold paths into them missed by 0.063 ns. The
+# flow's 0.05 ns and 0.25 ns for that gap.
+set eco_clock_hold_uncertainty 0.30

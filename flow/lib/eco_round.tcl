@@ -14,6 +14,9 @@ set clock_tree_built 1
 read_timing_views {slow fast typ}
 read_db $build_dir/$eco_in.odb
 read_constraints
+# The nets that the repair changes are timed on their global routes, with the level's capacitance scale.
+source flow/lib/route_rc.tcl
+scale_layer_rc
 set_routing_layers -signal $signal_layers
 set_dont_use $kit_dont_use
 set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -114,6 +117,10 @@ dict for {net pins} $far_pins {
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
     -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
   puts "eco: eco_clkbuf_$clock_buffers drives [llength $pins] clock pins of $net at $location"
+  # The resizer times the new clock net without parasitics, so a level may give its loads more hold margin.
+  if {[info exists eco_clock_hold_uncertainty]} {
+    set_clock_uncertainty -hold $eco_clock_hold_uncertainty $pins
+  }
   incr clock_buffers
 }
 

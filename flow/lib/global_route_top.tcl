@@ -9,37 +9,8 @@ set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_propagated_clock [all_clocks]
 
 # WIRE CAPACITANCE AT EACH CORNER
-# The kit's layer RC is one nominal figure for every corner, while sign-off times the slow corner with the
-# extracted capacitance scaled by 1.12 and the fast corner with it scaled by 0.88 (flow/lib/eco_round.tcl).
-# On the third-pass top, the nominal extraction of the routed nets over 40 fF came out at a median of 1.03
-# to 1.12 times their global-route estimate (90th percentile 1.33 to 1.41), and the nets behind the worst
-# routed paths up to 1.7 times: setup read -0.097 ns on the estimate and -1.012 ns routed. Read again with
-# the layers' capacitance scaled by 1.25 at the slow corner, that global-route database read -1.064 ns.
-# The stage times and repairs on the layers' capacitance scaled by these factors; TopMetal1, which the
-# kit's RC file leaves out, is given its LEF figures.
-set route_cap_scale {slow 1.25 fast 0.88}
-proc scale_layer_rc {} {
-  set file [open $::kit_dir/setRC.tcl]
-  set text [read $file]
-  close $file
-  set layers [regexp -all -inline -line \
-    {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)\s*$} $text]
-  if {[llength $layers] != 4 * 5} {
-    error "expected five layers in the kit's RC file, found [expr {[llength $layers] / 4}]"
-  }
-  set tech [ord::get_db_tech]
-  set top_layer [$tech findLayer TopMetal1]
-  set width [expr {[$top_layer getWidth] / double([$tech getDbUnitsPerMicron])}]
-  # Ohm per square over the width in um gives Ohm per um, which set_layer_rc takes in kOhm.
-  set top_r [expr {[$top_layer getResistance] / $width / 1000.0}]
-  set top_c [expr {$width * [$top_layer getCapacitance] + 2 * [$top_layer getEdgeCapacitance]}]
-  dict for {corner scale} $::route_cap_scale {
-    foreach {- layer r c} $layers {
-      set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
-    }
-    set_layer_rc -corner $corner -layer TopMetal1 -resistance $top_r -capacitance [expr {$top_c * $scale}]
-  }
-}
+# The layers' capacitance is scaled per corner as the level's setup asks (flow/lib/route_rc.tcl).
+source flow/lib/route_rc.tcl
 scale_layer_rc
 
 # GLOBAL ROUTE
