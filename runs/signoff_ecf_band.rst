@@ -220,3 +220,45 @@ mutants 29 of 30 and 18 of 20. Sign-off's own equiv and rtl checks have not yet 
           word_taken <= pop;
         end
       end
+
+Fourth pass: SIGNOFF PASS
+-------------------------
+
+The band of commit ``b846878`` (the output queue's change above, taken into main with the third pass's slack
+line as its reason): the band's files of that commit built it from synthesis to GDS and views with 8 threads
+a stage. Its ECO stage ran again with the files of commit ``6b240c6`` (``flow/lib/eco_round.tcl`` and
+``flow/lib/route_rc.tcl``, whose new settings only the top sets) and wrote the same database byte for byte
+(``cmp``), so the final database and views were not rebuilt. ``signoff run
+signoff/ecf_band.toml -j 5``, whole, on ``build/ecf_band/6_final.odb`` and ``6_final.gds``, in about 86 minutes
+beside the top's build: ``SIGNOFF PASS ecf_band: 29 passed; not applicable: frozen, rebuilt, levels, goals,
+faults``. The pending row for setup was removed before the run; the band has no pending row.
+
+Passed: lock, design, size (37,707 cells, buffers and ties aside), structure, equiv, crossings, antenna,
+placement, routing (0 violations, 0 opens, 0 shorts), grid, electrical, parasitics, slack (60 of 60), corners,
+coverage (99.878% lines, 99.728% branches), lvs (135,046 instances, 0 opens, 0 shorts), bench, exceptions,
+constrained, clocks, sdc, gatesim, macros, power (39.43 mW in the workload), ir (VSS 0.652 mV, 0.054%; VDD
+0.562 mV, 0.047%), rtl, mutants (29 of 30, 18 of 20), drc (862 KLayout rules, 0 markers) and record.
+
+.. list-table:: Worst slack (ns), fourth pass (sign-off's slack check)
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast
+     - hold slow / typical / fast
+   * - ``func``
+     - +0.067 / +0.656 / +0.856
+     - +0.181 / +0.089 / +0.025
+   * - ``bypass``
+     - +0.074 / +0.656 / +0.856
+     - +0.181 / +0.089 / +0.025
+   * - ``shift``
+     - +0.074 / +0.588 / +0.804
+     - +0.181 / +0.089 / +0.025
+
+The worst setup path is now ``u_line_buffer/u_line2.u_macro/A_DOUT[2]`` to a capture register in ``func``, and
+``cov_ready`` to ``u_window/cov_data[29]_reg`` in ``bypass`` and ``shift``; the worst output setup is
+``cov_data[19]`` (+0.124 ns). Clocks: clock-pin slew 144.89 ps at the typical corner (at most 150), port skew
+0.099 ns (``core_clk``, slow) and 0.005 ns (``ref_clk``).
+
+Other figures: 50,130 placed cells (901,027 um2), utilization 53.2% as the plan defines it and 64.7% as sign-off
+gives it (``make targets-final``, PASS), wire 2,479,500 um, 163,059 pins annotated for power.
