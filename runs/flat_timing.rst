@@ -422,3 +422,91 @@ clock-tree script reports ``func`` only, so the offset in ``bypass``, where the 
 through the clock mux, is not measured here; the synchronizer hold miss there is 0.788 ns. The four copies'
 core means spread over 0.64 ns, which the top's tree, balancing the band pins with the insertion that the
 band's view gives, does not see.
+
+Fourth pass, routed (extracted)
+-------------------------------
+
+``make flat-timing`` and ``make clock-tree`` on the sign-off outputs of the band's whole run (band of commit
+``b846878``, SIGNOFF PASS) and of the top's first whole run (top of commit ``6b240c6``). Every driver was
+annotated. ``flat-timing`` failed (exit 2) and ``clock-tree`` passed.
+
+.. list-table:: Flat timing, fourth pass (ns)
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - port budgets
+   * - slow ``func``
+     - +0.054 / 0 (``u_solver/normalize_count[2]_reg/Q`` to ``u_solver/g_off[5].stored_re[5]_reg/D``, as in
+       the top's own run)
+     - +0.054
+     - 1 of 15 fails: ``cov_data`` 1.554 inside against 1.5 at ``u_band0/cov_data[13]`` (flat slack +4.007);
+       ``cov_valid`` now 1.312
+   * - slow ``bypass``
+     - +16.152
+     - -1.007 / -105.9 (``u_band2/u_ring/core_running_reg/Q`` to ``u_band2/u_ring/u_run_sync.sync_stage1_reg/D``)
+     - the same 1
+   * - slow ``shift``
+     - +16.152
+     - -1.007 / -106.6 (the same path)
+     - the same 1
+   * - fast ``func``
+     - +3.640
+     - -0.042 / -0.138 (``samp0_data[28]`` to ``u_band0/u_input/pin_data[28]_reg/D``)
+     - all pass
+   * - fast ``bypass``
+     - +18.205
+     - -0.416 / -44.5 (the same synchronizer path)
+     - all pass
+   * - fast ``shift``
+     - +18.205
+     - -0.416 / -45.0 (the same path)
+     - all pass
+
+The top's own run met hold at every corner and mode; flat, two kinds of miss remain:
+
+- The synchronizer first stages in ``bypass`` and ``shift``, as in every pass, now by 1.007 ns: in ``func`` the
+  copies' ring registers arrive at 5.03 to 5.08 ns and their core registers at means of 3.02 to 3.66 ns (slow),
+  while inside the band alone the ring registers run 1.47 ns ahead of the core registers (0.613 against 2.083 ns).
+  The top delays each band's ``ref_clk`` pin to the top's own core registers' mean arrival
+  (``flow/lib/ref_balance.tcl``), not to the band's own core registers. A balance that sets each band's
+  ``ref_clk`` pin so that its ring registers keep their offset to that band's core registers, as the band's
+  own ``shift`` timing assumes, would meet these; it has not been built.
+- ``samp0_data[28]`` into ``u_band0`` at the fast corner, 42 ps: the input's hold is met in the top's run with
+  the band as its view, and missed flat. It has not been looked into further.
+
+.. list-table:: Clock trees at the register pins, fourth pass, slow corner, ``func`` (ns)
+   :header-rows: 1
+
+   * - level
+     - clock
+     - latency min / mean / max
+     - skew
+   * - band alone
+     - ``core_clk``, 6,023 registers
+     - 1.840 / 2.083 / 2.385
+     - 0.545
+   * - band alone
+     - ``ref_clk``, 129 registers
+     - 0.607 / 0.613 / 0.618
+     - 0.011
+   * - top alone (bands as views)
+     - ``core_clk``, 4,319 registers
+     - 1.034 / 4.022 / 4.635
+     - 3.601
+   * - flat
+     - ``core_clk``, 28,407 registers
+     - 2.779 / 3.462 / 4.635
+     - 1.856
+   * - flat, by copy
+     - ``core_clk`` mean in ``u_band0`` to ``u_band3``
+     - 3.658, 3.144, 3.022, 3.622
+     - 0.545 each
+   * - flat
+     - ``ref_clk``, 600 registers
+     - 4.880 / 5.039 / 5.354
+     - 0.473
+
+At the fast corner the flat ``core_clk`` skew is 0.848 ns (1.240 / 1.540 / 2.088). The four copies' core
+means spread over 0.64 ns, as in the third pass.

@@ -39,3 +39,38 @@ Not shown yet:
   (``cf37ac1``) and change the band's flow (``6ea9a1e``). The run's folder is kept; rerun on a later commit,
   ``make`` redoes only the stages whose inputs' content changed: here the band from its floorplan on (its
   constraints changed) and the whole top.
+
+Run at commit ``c7c650c``
+-------------------------
+
+A fresh clone of commit ``c7c650c`` (``git clean -fdx``, an empty ``build/``), started at 07:56 at the lowest CPU
+priority beside the fourth pass's top build and sign-off runs (8 threads for each OpenROAD stage). Stage times
+from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stages and seconds
+   * - ``ecf_band``
+     - synthesis 57, floorplan 8, global placement 117, placement 103, tree 59, tree repair 163, global route
+       484, detailed route 1,779, antenna rounds 616, ECO 1,583, final 85, GDS 10, views 41 + 39 + 39
+   * - ``ecf_top``
+     - synthesis 76, floorplan 19, global placement 482, placement 245, tree 92, tree repair 940, global
+       route 4,790; detailed routing was running when this record was written
+
+What it has shown so far:
+
+- The band's synthesized netlist, ECO and final databases (``1_synth.v``, ``5_4_eco.odb``, ``6_final.odb``),
+  its LEF and its three Liberty views are byte for byte those of the band built step by step in the working
+  tree (commit ``b846878``'s band files), at the same thread count (``cmp``). Its ``6_final.spef`` differs only
+  in the ``*DATE`` line, and its ``6_final.gds`` in 1,620 bytes, all of them in the write dates of the
+  library and of its structures.
+- The band's whole sign-off in that run ended in ``SIGNOFF PASS ecf_band`` (28 checks passed; lock not
+  applicable in a clone that has no lock beside it).
+- The top's synthesized netlist and its floorplan, placement and clock-tree databases are byte for byte those
+  of the working tree's fourth-pass top. After global routing the netlist (``5_1_grt.v``) and the routing
+  guides are the same and the stage's figures are the same; the database is 108 bytes longer, which has not
+  been looked into further.
+
+Not shown yet: the top's routing, ECO, final stage and GDS in this run, its sign-off and the own checks.

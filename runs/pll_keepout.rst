@@ -216,3 +216,11 @@ Third pass
 keep-out, 25 of 1,880,096 shapes below ``TopMetal2`` inside it, all on the PLL's 21 signal nets within their
 pins' access, 0 ``TopMetal1`` shapes over it, ``VDDA`` in one piece and touched by no other net, and 0.236 mV
 (0.020%) of drop on ``VDDA`` at 4 mA.
+
+Fourth pass
+-----------
+
+``make keepout-final`` on the final top of commit ``6b240c6`` passed every item: 0 of 140,019 instances in the
+keep-out, 23 of 1,934,460 shapes below ``TopMetal2`` inside it, all on the PLL's 21 signal nets within their
+pins' access, 0 ``TopMetal1`` shapes over it, ``VDDA`` in one piece and touched by no other net, and 0.236 mV
+(0.020%) of drop on ``VDDA`` at 4 mA.

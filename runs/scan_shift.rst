@@ -185,5 +185,9 @@ What this run does not show
   commit ``0087e1e`` passed: band chains of 3,073 and 3,073 flops (6,146 on chains, 1 lockup latch); eight chip
   chains of 3,622 to 3,625 flops (0.1% spread), 28,979 flops on chains, 8 lockup latches, each band chain
   behind one top segment of 549 or 552 flops; the top's part took 177 s.
+- Fourth pass: ``make scan-shift-final`` on the band of commit ``b846878`` and the top of commit ``6b240c6``
+  passed with the same chains: band chains of 3,073 and 3,073 flops (1 lockup latch); eight chip chains of
+  3,622 to 3,625 flops, 28,979 flops on chains, 8 lockup latches, each band chain behind one top segment of
+  549 or 552 flops; the top's part took 216 s.
 - Only shift is simulated. Capture and the cones that it loads are not.
 - ``make scan-shift`` and ``make scan-shift-final`` run the script on the placed and the final netlists.

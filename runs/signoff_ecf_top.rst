@@ -169,3 +169,47 @@ levels is open: the band's own run ends in SIGNOFF OPEN.
 
 Other figures: 51,247 placed cells (784,554 um2 with the bands' and PLL's area aside), clock latency 4.956 ns
 (``ref_clk`` in ``bypass``, slow) and skew 1.041 ns, port skew 0.205 ns.
+
+Fourth pass
+-----------
+
+``signoff run signoff/ecf_top.toml -j 8`` on the final top of the fourth pass (``6_final.odb`` and ``6_final.gds``
+of commit ``6b240c6``, on the views of the band of commit ``b846878``, whose own whole run ends in SIGNOFF
+PASS), whole, with ``signoff/pending`` empty, in 2,803 s beside other runs: ``SIGNOFF FAIL ecf_top (not
+signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults``. Record failed on two figures
+that moved by more than 2% from ``runs/signoff.csv`` (the third pass's): cell area 808,858 um2 against 784,554,
+and excepted endpoints 907 against 887 (the ECO's clock buffer on ``ref_clk`` and the new hold buffers).
+
+.. list-table:: Worst slack (ns), final top of the fourth pass
+   :header-rows: 1
+
+   * - mode
+     - setup slow / typical / fast
+     - hold slow / typical / fast
+   * - ``func``
+     - +0.054 / +2.706 / +3.490
+     - +0.160 / +0.097 / +0.051
+   * - ``bypass``
+     - +16.152 / +17.418 / +18.205
+     - +0.160 / +0.097 / +0.051
+   * - ``shift``
+     - +16.152 / +17.418 / +18.205
+     - +0.160 / +0.097 / +0.051
+
+- Setup: ``u_solver/normalize_count[2]_reg/Q`` to ``u_solver/g_off[5].stored_re[5]_reg/D`` (``func``, slow); the
+  ECO stage's own timing of its kept round read the same +0.054 ns.
+- Hold: ``u_solver/butterfly_p[1][9]_reg/Q`` to ``butterfly_p[1][1]_reg/SCD`` (fast), a scan path.
+
+Passed: lock, design, size (38,174 cells, buffers and ties aside, at most 42,000), antenna, placement, grid,
+structure, bench (15 items; 40.4 s of RTL simulation, measured under load beside two builds), crossings, equiv
+(83 outputs, 4,395 registers, 371 macro inputs), parasitics, electrical, slack (60 of 60), corners, macros,
+coverage (99.26% lines, 97.81% branches), routing (0 violations, 0 opens, 0 shorts, 3,403,759 um of wire),
+exceptions, clocks (clock-pin slew 132.42 ps at the typical corner against 150), constrained, sdc, power
+(189.3 mW in the workload, each band's own run included), gatesim (24 runs), ir (VSS 0.864 mV, 0.072%; VDD
+1.088 mV, 0.091%; ``VDDA`` 0.236 mV, 0.020%), drc (590 rules of the main deck, 0 markers), lvs (140,020
+instances, 56,664 nets, 0 opens, 0 shorts; the PLL a black box), mutants (29 of 30, 18 of 20), rtl (4,434 of
+4,438 registers proved, the rest in 64 random runs of 20,000 cycles without a difference), goals (46.009 Mpixel/s)
+and levels (the band's own run says PASS).
+
+Other figures: 52,684 placed cells (808,858 um2 with the bands' and PLL's area aside), clock latency 4.987 ns
+(``ref_clk`` in ``bypass``, slow) and skew 0.963 ns, port skew 0.221 ns, 189,002 cells over all levels.
