@@ -21,7 +21,8 @@ Top: wire capacitance on the global routes
 
 The third-pass top read -0.097 ns at global routing and -1.012 ns routed, before its ECO. Its global-route
 database was read again in OpenROAD with ``estimate_parasitics -global_routing -spef_file`` and the SPEF
-compared net by net with the nominal extraction of the routed top (ECO round 0), 44,463 nets in both:
+compared net by net (total capacitance of each ``*D_NET``) with the nominal extraction of the routed top (ECO
+round 0), 44,463 nets in both; the comparison was a one-off Python run outside the flow, not kept here:
 
 .. list-table:: Routed capacitance over global-route estimate, third-pass top (nominal extraction)
    :header-rows: 1
@@ -111,8 +112,8 @@ Sign-off
   record``. Every slack item passed (60 of 60): setup +0.054 ns (``func``, slow), hold +0.051 ns (fast), +0.097
   (typical), +0.160 (slow), in every mode; levels passed on the band's own run. Record failed only because two
   figures moved by more than 2% from ``runs/signoff.csv``, which holds the third pass's: cell area 808,860 um2
-  against 784,550, excepted endpoints 907 against 887. The top was run again whole with ``--record``
-  ([signoff_ecf_top.rst](signoff_ecf_top.rst)).
+  against 784,550, excepted endpoints 907 against 887. Run again whole with ``--record``: ``SIGNOFF PASS
+  ecf_top``, 30 checks passed, record not applicable ([signoff_ecf_top.rst](signoff_ecf_top.rst)).
 - Own checks on these layouts: ``four-state``, ``scan-shift-final`` (8 chip chains of 3,622 to 3,625 flops,
   28,979 scan flops, 8 lockup latches), ``keepout-final`` (``VDDA`` 0.236 mV at 4 mA), ``targets-final``
   (band utilization 53.2%, sign-off's 64.7%) and ``clock-tree`` pass. ``flat-timing`` fails

@@ -18,16 +18,16 @@ ecf_band,wire_length_um,2.48566e+06
 ecf_top,bench_eig_wait_max_cycles,1823
 ecf_top,bench_pixel_rate_mpps,46.009
 ecf_top,bench_solve_max_cycles,436
-ecf_top,cell_area_um2,784554
+ecf_top,cell_area_um2,808858
 ecf_top,core_area_um2,1.15255e+07
 ecf_top,die_area_um2,1.15665e+07
-ecf_top,excepted_endpoints,887
+ecf_top,excepted_endpoints,907
 ecf_top,exceptions,25
-ecf_top,hold_slack_ns,-0.062814
+ecf_top,hold_slack_ns,0.051029
 ecf_top,max_delays_ns,48.695
 ecf_top,period_ns,40
-ecf_top,power_mw,188.587
-ecf_top,setup_slack_ns,-0.412395
+ecf_top,power_mw,189.297
+ecf_top,setup_slack_ns,0.053983
 ecf_top,synth_cells,48051
-ecf_top,timed_endpoints,28655
-ecf_top,wire_length_um,3.4148e+06
+ecf_top,timed_endpoints,28665
+ecf_top,wire_length_um,3.40376e+06

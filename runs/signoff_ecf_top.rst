@@ -213,3 +213,11 @@ and levels (the band's own run says PASS).
 
 Other figures: 52,684 placed cells (808,858 um2 with the bands' and PLL's area aside), clock latency 4.987 ns
 (``ref_clk`` in ``bypass``, slow) and skew 0.963 ns, port skew 0.221 ns, 189,002 cells over all levels.
+
+Fourth pass, run again with ``--record``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ecf_top.toml -j 8 --record`` on the same top, whole, in about 2,850 s beside other runs:
+``SIGNOFF PASS ecf_top: 30 passed; not applicable: frozen, rebuilt, faults, record``. The same 30 checks passed
+with the figures above (setup +0.053983 ns, hold +0.051029 ns); record wrote 16 figures to
+``runs/signoff.csv`` in place of the third pass's and compared none.

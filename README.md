@@ -22,9 +22,10 @@ Figures name the commit and the run behind them. Timing is sign-off's: extracted
 300 ps of setup and 50 ps of hold uncertainty, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
 corners. The figures below are those of the fourth pass ([runs/fourth_pass.rst](runs/fourth_pass.rst)): the
 band of commit b846878, whose whole run is **SIGNOFF PASS**, and the top of commit 6b240c6 on that band's
-views, whose first whole run passed 30 checks and failed only `record` (two figures more than 2% from the
-third pass's in `runs/signoff.csv`), and which was run again whole with `--record`
-([runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst)). `signoff/pending` is empty.
+views, whose whole run with `--record` is **SIGNOFF PASS** (30 checks passed; its first whole run had passed
+the same 30 and failed only `record`, on two figures more than 2% from the third pass's in `runs/signoff.csv`;
+[runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst)). `signoff/pending` is empty. Flat timing across the two
+levels, the project's own check, still fails.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
@@ -45,7 +46,7 @@ third pass's in `runs/signoff.csv`), and which was run again whole with `--recor
 | static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VSS 0.652 mV (0.054%), VDD 0.562 mV (0.047%); top VSS 0.864 mV (0.072%), VDD 1.088 mV (0.091%), `VDDA` 0.236 mV (0.020%) | sign-off runs; `make keepout-final` (PASS, fourth-pass top), [runs/pll_keepout.rst](runs/pll_keepout.rst) |
 | power | (reported) | band 39.43 mW in the workload; top 189.3 mW (with each band's own run) | sign-off runs |
 | DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,046 instances), 0 antenna nets, 0 router violations. Top: 0 DRC markers (590 rules of the main deck; each band as its own run), LVS clean with the PLL as a black box (140,020 instances), 0 antenna nets, 0 router violations | sign-off runs of the fourth pass |
-| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF PASS, 29 checks passed. Top: first whole run SIGNOFF FAIL on `record` alone, 30 checks passed (every slack item, levels, drc, lvs, ir); the run with `--record` is in [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst). Flat: fails (`make flat-timing`, hold above) | [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst), [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF PASS, 29 checks passed. Top SIGNOFF PASS, 30 checks passed (every slack item, levels, drc, lvs, ir; record not applicable in a `--record` run, and failed in the run before it on the third pass's figures alone). Flat: fails (`make flat-timing`, hold above) | [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst), [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst) |
 
 ## Status
 
@@ -53,8 +54,8 @@ Closed: the specification, interfaces and review table; the reference model and 
 unit at full size; both testbenches; coverage and mutants at both levels; constraints for every mode; both
 levels through clock tree, routing, antenna repair, ECO, fill and GDS; the band's views (LEF and one Liberty
 file a corner, each written in a session of its own, from the routed band); whole sign-off runs of the band
-and of the top at each of four passes; the band signed off (SIGNOFF PASS, commit b846878); every slack,
-clock, electrical, DRC, LVS and IR check of the top met; the project's own checks (four-state simulation,
+and of the top at each of four passes; both levels signed off (SIGNOFF PASS: the band of commit b846878,
+the top of commit 6b240c6 on its views); the project's own checks (four-state simulation,
 scan shift, PLL keep-out with `VDDA` IR, utilization, flat timing and clock trees) on the final layouts of the
 fourth pass.
 
@@ -67,13 +68,14 @@ the old one ([runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst)).
 
 The fourth pass ([runs/fourth_pass.rst](runs/fourth_pass.rst)) met setup and hold at both levels: the band by
 the queue change, the top by timing its global routes on layer capacitance scaled to what routing and
-sign-off's corners give (the third pass read -0.097 ns there and -1.012 ns routed; now -1.018 ns there and
-+0.043 ns routed, before the ECO) and by more hold margin in the ECO behind its clock-slew buffers.
+sign-off's corners give (the third pass read -0.097 ns at global routing on the kit's nominal layer RC and
+-1.012 ns routed; the fourth reads -1.018 ns there on the scaled RC and +0.043 ns routed, both before the ECO)
+and by more hold margin in the ECO behind its clock-slew buffers.
 
 Open, in the order we will take them:
 
-- The top's sign-off verdict: the first whole run failed on `record` alone, whose figures were those of the
-  third pass; see [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst) for the run with `--record`.
+- `runs/signoff.csv` holds the top's fourth-pass figures and the band's third-pass ones; the band's fourth-pass
+  run met them within 2% and has not been run with `--record`.
 - Flat timing (`make flat-timing`): hold -1.007 ns (slow) and -0.416 ns (fast) in `bypass` and `shift` on the
   bands' core-to-ring synchronizer first stages, which each level alone meets. The top delays each band's
   `ref_clk` pin to the top's own core registers' mean (`flow/lib/ref_balance.tcl`), so the copies' ring
