@@ -217,7 +217,7 @@ Other figures: 52,684 placed cells (808,858 um2 with the bands' and PLL's area a
 Fourth pass, run again with ``--record``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/ecf_top.toml -j 8 --record`` on the same top, whole, in about 2,850 s beside other runs:
+``signoff run signoff/ecf_top.toml -j 8 --record`` on the same top, whole, in 2,883 s beside other runs:
 ``SIGNOFF PASS ecf_top: 30 passed; not applicable: frozen, rebuilt, faults, record``. The same 30 checks passed
 with the figures above (setup +0.053983 ns, hold +0.051029 ns); record wrote 16 figures to
 ``runs/signoff.csv`` in place of the third pass's and compared none.
