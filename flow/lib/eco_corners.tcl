@@ -1,4 +1,7 @@
 source flow/lib/flow.tcl
+if {[file exists flow/$block/eco.tcl]} {
+  source flow/$block/eco.tcl
+}
 
 # ECO ON THE ROUTED DATABASE, IN ROUNDS
 # Each round (flow/lib/eco_round.tcl, a session of its own) times its input on extracted parasitics at
@@ -69,7 +72,10 @@ while {1} {
   set figures [read_figures $in]
   puts [format "eco: %s setup %.3f ns, TNS %.3f ns, hold %.3f ns, %d clock pins near the slew bound" $in \
     [dict get $figures wns] [dict get $figures tns] [dict get $figures hold] [dict get $figures slow_clock_pins]]
-  if {$in ne $best && [score $figures] < [score [read_figures $best]]} {
+  # A level whose first round changes its clocks (eco_first_round_kept) can't keep the routed input.
+  if {$round == 1 && [info exists eco_first_round_kept] && $eco_first_round_kept} {
+    puts "eco: $in changed the clock pins of the blocks and is kept over r0"
+  } elseif {$in ne $best && [score $figures] < [score [read_figures $best]]} {
     puts "eco: $in is worse than $best, the rounds stop"
     break
   }

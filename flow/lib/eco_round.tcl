@@ -1,5 +1,10 @@
 source flow/lib/flow.tcl
 source flow/lib/checks.tcl
+source flow/lib/block_eco.tcl
+# A level's own ECO settings (flow/ecf_top/eco.tcl); a level without the file has none.
+if {[file exists flow/$block/eco.tcl]} {
+  source flow/$block/eco.tcl
+}
 
 # ONE ECO ROUND ON A ROUTED DATABASE
 # ECO_IN, a database under the build folder named without .odb, is timed on its extracted parasitics at
@@ -124,7 +129,18 @@ dict for {net pins} $far_pins {
   incr clock_buffers
 }
 
+# BLOCK PINS (flow/lib/block_eco.tcl), where the level's settings ask for them
+if {[info exists eco_ref_pin_offset]} {
+  puts "eco: [eco_align_ref_pins $eco_ref_pin_offset] reference balance cells removed"
+}
+if {[info exists eco_block_output_load]} {
+  puts "eco: [eco_buffer_block_outputs $eco_block_output_load $eco_block_output_buffer] block outputs buffered"
+}
+
 guard_macro_hold
+if {[info exists eco_input_hold_margin]} {
+  eco_input_hold_margin $eco_input_hold_margin
+}
 repair_timing -hold -hold_margin 0.05
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 

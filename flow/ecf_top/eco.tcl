@@ -1,0 +1,24 @@
+# ECO SETTINGS OF THE TOP (flow/lib/eco_round.tcl, flow/lib/eco_corners.tcl, flow/lib/block_eco.tcl)
+
+# Each band's ref_clk pin is brought to this far behind its core_clk pin in bypass, {corner ns}. Flat
+# timing of the first ECO of the fifth pass, with the pins 0.21 to 0.25 ns apart at the fast corner (0.51 to
+# 0.59 at the slow one), read per band: core-to-ring hold +0.382 to +0.472 ns and ring-to-core removal
+# -0.207 to -0.245 ns at the fast corner, +0.923 to +1.103 and -0.217 to -0.298 at the slow one. Moving the
+# ring pin later by d takes d from the first and gives it to the second, so 0.55 ns at the fast corner
+# leaves about 0.09 ns on both sides there and about 0.35 ns at the slow corner.
+set eco_ref_pin_offset {fast 0.55}
+# The round that moves the pins is kept over the routed input, whatever its score.
+set eco_first_round_kept 1
+
+# Band outputs whose load exceeds the 20 fF of the band's constraints get a buffer at the pin (pF).
+set eco_block_output_load 0.020
+set eco_block_output_buffer sg13g2_buf_8
+
+# Chip inputs with a hold margin for the repair, {clock ports ns} (flow/lib/block_eco.tcl). The sample
+# lanes and flow_ready feed the bands. The ring and scan inputs count from the ref_clk register nearest
+# the mean: flat, the bands' ring registers hold that mean 0.77 ns (slow) and 0.28 ns (fast) ahead of the
+# top's own ref_clk registers once the pins above move.
+set eco_input_hold_margin {
+  {core_clk {samp*_valid samp*_data[*] flow*_ready} 0.25}
+  {ref_clk {ring_in_valid ring_in_data[*] scan_in[*]} 0.9}
+}
