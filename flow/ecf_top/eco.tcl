@@ -22,3 +22,11 @@ set eco_input_hold_margin {
   {core_clk {samp*_valid samp*_data[*] flow*_ready} 0.25}
   {ref_clk {ring_in_valid ring_in_data[*] scan_in[*]} 0.9}
 }
+
+# The same in bypass and shift, where every port counts from the ref_clk register nearest the mean over the
+# core registers as well. Flat timing of ECO b missed hold by 0.267 ns (slow, shift) from scan_in[5] into a
+# solver scan flop, met in the top's own run: its shift repair had no margin, and the flow's constraints
+# time scan_in into core registers as a crossing without a hold check.
+set eco_mode_input_hold_margin {
+  {ref_clk {samp*_valid samp*_data[*] flow*_ready ring_in_valid ring_in_data[*] scan_in[*]} 0.5}
+}

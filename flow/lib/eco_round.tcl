@@ -150,6 +150,18 @@ repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 # The incremental global route holds no routes of its own on a database loaded routed (EST-0005).
 if {[info exists ref_clock_modes] && [llength $ref_clock_modes] > 0} {
   source flow/lib/mode_hold.tcl
+  # A level may give chip inputs a hold margin in these modes too (eco_mode_input_hold_margin), against the
+  # reference register of the mode's own constraints.
+  if {[info exists eco_mode_input_hold_margin]} {
+    rename read_mode_constraints read_mode_constraints_only
+    proc read_mode_constraints {mode parasitics} {
+      array unset ::clock_arrival::chosen
+      read_mode_constraints_only $mode $parasitics
+      if {$mode ne "flow"} {
+        eco_input_hold_margin $::eco_mode_input_hold_margin
+      }
+    }
+  }
   repair_mode_hold $ref_clock_modes -placement
 }
 
