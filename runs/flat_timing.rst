@@ -510,3 +510,79 @@ The top's own run met hold at every corner and mode; flat, two kinds of miss rem
 
 At the fast corner the flat ``core_clk`` skew is 0.848 ns (1.240 / 1.540 / 2.088). The four copies' core
 means spread over 0.64 ns, as in the third pass.
+
+Fifth pass, routed (extracted)
+------------------------------
+
+The band of commit ``b846878`` as in the fourth pass; the top of the fifth pass's ECO runs
+([fifth_pass.rst](fifth_pass.rst)), each after its whole sign-off run. Every driver was annotated in every
+session.
+
+.. list-table:: Flat hold, fifth pass (ns); setup was met in every mode and corner of each
+   :header-rows: 1
+
+   * - corner, mode
+     - ECO a (ring pin 0.5 ns behind, slow)
+     - ECO b (ring pin 0.55 ns behind, fast)
+   * - slow ``func``
+     - -0.750 (``ring_in_data[2]`` to ``u_ring_head/in_data[2]_reg/D``)
+     - +0.160
+   * - slow ``bypass``
+     - -0.298 (``u_band1/u_ring/u_cfg_sync.sync_stage2_reg/Q`` to ``u_band1/u_core_rst_sync/sync_stage1_reg/RESET_B``)
+     - +0.110 (``u_band3/u_ring/core_running_reg/Q`` to ``u_band3/u_ring/u_run_sync.sync_stage1_reg/D``)
+   * - slow ``shift``
+     - -0.280 (``scan_in[5]`` to ``u_solver/u_pipeline.g_stage[8].u_stage.out_y[11]_reg/SCD``)
+     - -0.267 (the same path)
+   * - fast ``func``
+     - -0.418 (``ring_in_data[5]`` to ``u_ring_head/in_data[5]_reg/D``)
+     - +0.025 (inside ``u_band3``, the band's own worst)
+   * - fast ``bypass``
+     - -0.245 (the ``u_band1`` reset release, as at slow)
+     - +0.025 (inside ``u_band0``)
+   * - fast ``shift``
+     - -0.152 (``scan_in[5]``)
+     - -0.146 (``scan_in[5]``)
+
+Setup of ECO b: +0.054 ns (slow ``func``, the top's own solver path), +12.767 (slow ``bypass`` and ``shift``),
++3.641 (fast ``func``), +16.898 (fast ``bypass`` and ``shift``). Every port budget passed in both ECO runs;
+in ECO b ``cov_data`` takes 1.362 ns inside the band (1.554 in the fourth pass). ``make clock-tree`` passed on
+ECO b. Its flat ``ref_clk`` registers at the slow corner: the top's 84 at a mean of 4.925 ns, the copies' ring
+registers at 4.435, 3.992, 3.947 and 4.513 ns, against the copies' ``core_clk`` means of 3.658, 3.143, 3.022
+and 3.621.
+
+ECO b's one miss is ``scan_in[5]`` in ``shift``. In that mode every port counts from the ``ref_clk``
+register nearest the mean over the core registers as well, and flat that mean takes in the bands' 24,092
+core registers. The top's own shift repair had no margin on it, and the flow's constraints time ``scan_in``
+into core registers as a crossing without a hold check, so the margin of ECO b did not reach it.
+
+ECO c (commit ``e26241c``) gives the chip's data inputs 0.5 ns of hold margin in the top's ``bypass`` and
+``shift`` repair as well, against each mode's own reference. ``make flat-timing`` on its sign-off outputs
+**passed** every session (exit 0):
+
+.. list-table:: Flat timing of ECO c (ns)
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - hold WNS
+   * - slow ``func``
+     - +0.044 (``u_solver/normalize_count[2]_reg/Q`` to ``u_solver/g_off[5].stored_re[5]_reg/D``)
+     - +0.160
+   * - slow ``bypass``
+     - +12.756
+     - +0.109 (``u_band3/u_ring/core_running_reg/Q`` to ``u_band3/u_ring/u_run_sync.sync_stage1_reg/D``)
+   * - slow ``shift``
+     - +12.756
+     - +0.109 (the same path)
+   * - fast ``func``
+     - +3.438
+     - +0.025 (inside ``u_band3``, the band's own worst)
+   * - fast ``bypass``
+     - +16.895
+     - +0.025
+   * - fast ``shift``
+     - +16.895
+     - +0.025
+
+TNS is 0 in every session. Every port budget passed in every session; the least margin is ``cov_data`` at
+1.365 ns inside against its 1.5 ns budget (``u_band0/cov_data[19]``, slow). ``make clock-tree`` passed.

@@ -73,4 +73,58 @@ What it has shown so far:
   guides are the same and the stage's figures are the same; the database is 108 bytes longer, which has not
   been looked into further.
 
-Not shown yet: the top's routing, ECO, final stage and GDS in this run, its sign-off and the own checks.
+Not shown in that session: the top's routing, ECO, final stage and GDS, its sign-off and the own checks. The
+session ended with the run in the top's detailed routing, and the run stopped with it.
+
+The same run, resumed at commit ``09fdcd0``
+-------------------------------------------
+
+Commits ``c7c650c`` to ``09fdcd0`` changed only ``README.md``, ``runs/`` and ``signoff/pending`` (emptied), so
+every stage input of both levels is the same. In the next session the run's clone was reset to ``09fdcd0``
+(``git reset --hard``, its ``build/`` kept) and ``make signoff`` started again at 12:22 at the lowest CPU priority,
+beside the fifth pass's ECO and sign-off runs. ``make`` redid the stages whose outputs were missing, from the
+top's detailed routing on; every stage before it stood on content stamps that matched. Both levels' sign-off ran
+again, as ``make signoff`` always runs them. This run therefore began empty, but in two sessions,
+and its record is of commit ``09fdcd0``, the fourth pass's design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stages and seconds in the second session
+   * - ``ecf_top``
+     - detailed route 6,994 (0 violations), antenna rounds 909, ECO 1,670, final 96, GDS 20
+
+The top's ``5_2_route.odb``, ``5_3_route.odb`` and ``5_3_route.v`` are byte for byte those of the working tree's
+fourth-pass top (``cmp``); its ECO round read setup +0.054 ns and hold +0.051 ns, as the working tree's did.
+
+
+``build/signoff/summary.txt`` of the run, and what each line rests on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - verdict
+     - figures
+   * - ``ecf_band``
+     - PASS
+     - ``SIGNOFF PASS ecf_band``, 28 checks passed (lock not applicable in the clone): setup +0.067 ns, hold
+       +0.025 ns, 901,030 um2 of cells, 39.43 mW, as the working tree's fourth-pass run
+   * - ``ecf_top``
+     - PASS
+     - ``SIGNOFF PASS ecf_top``, 30 checks passed (lock not applicable): setup +0.054 ns, hold +0.051 ns, 808,860
+       um2 of cells, 189.3 mW
+   * - ``four-state``, ``scan-shift-final``, ``keepout-final``, ``targets-final``, ``clock-tree``
+     - PASS
+     - 8 chip chains of 3,622 to 3,625 flops; ``VDDA`` 0.236 mV at 4 mA; band utilization 53.2% (sign-off's
+       64.7%)
+   * - ``flat-timing``
+     - FAIL
+     - the fourth pass's figures to the picosecond: hold -1.007 ns (slow) and -0.416 ns (fast) in ``bypass`` and
+       ``shift``, -0.042 ns (fast ``func``), ``cov_data`` 1.554 ns inside against 1.5
+
+``make signoff`` exited 2, on the ``flat-timing`` line. Every level was rebuilt from its RTL to GDS and signed
+off from a clean clone; the design of that commit fails only the project's flat check, which the fifth pass
+takes up ([fifth_pass.rst](fifth_pass.rst)). The fifth pass changes the top's ECO stage, so the top of a later
+commit differs from its ECO on; ``make signoff`` has not been run on a clean clone of such a commit.

@@ -224,3 +224,11 @@ Fourth pass
 keep-out, 23 of 1,934,460 shapes below ``TopMetal2`` inside it, all on the PLL's 21 signal nets within their
 pins' access, 0 ``TopMetal1`` shapes over it, ``VDDA`` in one piece and touched by no other net, and 0.236 mV
 (0.020%) of drop on ``VDDA`` at 4 mA.
+
+Fifth pass
+----------
+
+``make keepout-final`` on the final top of commit ``e26241c`` (ECO c) passed every item: 0 of 139,977 instances
+in the keep-out, 23 of 1,946,529 shapes below ``TopMetal2`` inside it, all on the PLL's 21 signal nets within
+their pins' access, 0 ``TopMetal1`` shapes over it, ``VDDA`` in one piece and touched by no other net, and
+0.236 mV (0.020%) of drop on ``VDDA`` at 4 mA.

@@ -189,5 +189,9 @@ What this run does not show
   passed with the same chains: band chains of 3,073 and 3,073 flops (1 lockup latch); eight chip chains of
   3,622 to 3,625 flops, 28,979 flops on chains, 8 lockup latches, each band chain behind one top segment of
   549 or 552 flops; the top's part took 216 s.
+- Fifth pass: ``make scan-shift-final`` on the same band and the top of commit ``e26241c`` (ECO c of
+  [fifth_pass.rst](fifth_pass.rst)) passed with the same chains: eight chip chains of 3,622 to 3,625 flops,
+  28,979 flops on chains, 8 lockup latches, each band chain behind one top segment of 549 or 552 flops; the
+  top's part took 196 s.
 - Only shift is simulated. Capture and the cones that it loads are not.
 - ``make scan-shift`` and ``make scan-shift-final`` run the script on the placed and the final netlists.
