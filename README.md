@@ -95,8 +95,9 @@ Open, in the order we will take them:
   and the ring's release of the core reset synchronizer +0.065 to +0.136 ns of removal (+0.399 to +0.602 slow).
   Neither of the band's own modes times those crossings as one clock with a ring pin behind its core pin, so
   the band's flow repairs neither for it; the top holds them by where it puts the band's `ref_clk` pin.
-- `runs/signoff.csv` holds the band's third-pass figures; the band's fourth-pass run met them within 2% and
-  has not been run with `--record`.
+- `runs/signoff.csv` holds the band's third-pass figures; the band's fourth-pass run met them within 2%. A
+  whole band run with `--record` (its own `--out`) was started in the fifth pass and stopped in its drc check,
+  which took 4,419 s in the fourth pass's run, before the session's end; nothing of it was recorded.
 - The top's global routing leaves one long net on the scaled estimate: `wire24581` drives 0.61 pF over 1.2 mm
   to the solver's lane registers (-1.018 ns there, met routed). Its setup repair works on the worst 10% of the
   failing endpoints only.
