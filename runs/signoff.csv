@@ -2,19 +2,19 @@ name,figure,value
 ecf_band,bench_eig_wait_max_cycles,1823
 ecf_band,bench_pixel_rate_mpps,46.009
 ecf_band,bench_solve_max_cycles,436
-ecf_band,cell_area_um2,904850
+ecf_band,cell_area_um2,901027
 ecf_band,core_area_um2,2.39783e+06
 ecf_band,die_area_um2,2.42077e+06
 ecf_band,excepted_endpoints,2186
 ecf_band,exceptions,16
-ecf_band,hold_slack_ns,0.050565
+ecf_band,hold_slack_ns,0.024916
 ecf_band,max_delays_ns,48.695
 ecf_band,period_ns,40
-ecf_band,power_mw,39.3143
-ecf_band,setup_slack_ns,-0.124022
-ecf_band,synth_cells,40116
+ecf_band,power_mw,39.4337
+ecf_band,setup_slack_ns,0.066962
+ecf_band,synth_cells,40138
 ecf_band,timed_endpoints,39861
-ecf_band,wire_length_um,2.48566e+06
+ecf_band,wire_length_um,2.47954e+06
 ecf_top,bench_eig_wait_max_cycles,1823
 ecf_top,bench_pixel_rate_mpps,46.009
 ecf_top,bench_solve_max_cycles,436

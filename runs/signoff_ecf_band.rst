@@ -262,3 +262,38 @@ The worst setup path is now ``u_line_buffer/u_line2.u_macro/A_DOUT[2]`` to a cap
 
 Other figures: 50,130 placed cells (901,027 um2), utilization 53.2% as the plan defines it and 64.7% as sign-off
 gives it (``make targets-final``, PASS), wire 2,479,500 um, 163,059 pins annotated for power.
+
+Fourth-pass band, recorded
+--------------------------
+
+The band's rows of ``runs/signoff.csv`` were still the third pass's (setup -0.124 ns). We built the band from a
+clean clone of commit ``de7e2cc`` (the release run in [make_signoff.rst](make_signoff.rst)), took its
+``build/ecf_band`` into the working tree, which holds the same sources, and ran
+``signoff run signoff/ecf_band.toml --record -j 4`` with its own ``--out``. It ended in
+``SIGNOFF PASS ecf_band: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record``, lock
+passed, with the fourth pass's figures to the last digit.
+
+.. list-table:: Band rows of runs/signoff.csv
+   :header-rows: 1
+
+   * - figure
+     - third pass
+     - recorded now
+   * - ``setup_slack_ns``
+     - -0.124022
+     - 0.066962
+   * - ``hold_slack_ns``
+     - 0.050565
+     - 0.024916
+   * - ``cell_area_um2``
+     - 904,850
+     - 901,027
+   * - ``power_mw``
+     - 39.3143
+     - 39.4337
+   * - ``synth_cells``
+     - 40,116
+     - 40,138
+   * - ``wire_length_um``
+     - 2,485,660
+     - 2,479,540
