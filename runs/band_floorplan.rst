@@ -82,3 +82,19 @@ The top
 -------
 
 The top's outline follows from the band's and is derived in ``runs/top_floorplan.rst``.
+
+Target check on a bad input
+---------------------------
+
+``scripts/check_targets.py`` holds the band to these targets in CI and in ``make targets-final``. To see it
+fail, we flipped one north line buffer of the final band (from the clean clone's release run) to ``MX`` with
+OpenROAD's Python (``setPlacementStatus("PLACED")``, then ``setOrient("MX")`` on
+``u_line_buffer/u_line0.u_macro``, written to a scratch database). The flip about the macro's origin also
+moves it down by its height onto placed cells. The check exited 1::
+
+    FAIL  macros         u_line_buffer/u_line0.u_macro is MX, not R0
+    FAIL  keepouts       9532 cells inside 5 macro halos of 10 um: hold22313 in the halo of u_line_buffer/u_line0.u_macro, ...
+    TARGETS FAIL build/targets_bad/flipped.odb (final), 2 failed
+
+A database path that does not exist ends in ``FAIL  database ... does not exist``. The unchanged database
+passes every item (utilization 53.2%).

@@ -128,3 +128,96 @@ fourth-pass top (``cmp``); its ECO round read setup +0.054 ns and hold +0.051 ns
 off from a clean clone; the design of that commit fails only the project's flat check, which the fifth pass
 takes up ([fifth_pass.rst](fifth_pass.rst)). The fifth pass changes the top's ECO stage, so the top of a later
 commit differs from its ECO on; ``make signoff`` has not been run on a clean clone of such a commit.
+
+Run at commit ``de7e2cc``: every line PASS
+------------------------------------------
+
+Commit ``de7e2cc`` holds the fifth pass's design: the band of commit ``b846878`` and the top's ECO stage of
+commit ``e26241c``. A fresh clone of it with an empty ``build/`` ran ``make signoff`` in one session, from 18:26
+to 21:45, at the lowest CPU priority (8 threads for each OpenROAD stage, ``-j 8`` for each sign-off run). Beside
+it ran only the band's ``--record`` and ``--release`` runs and the top's ``--release`` run below, on copies of
+its results. The machine was otherwise quiet, so the stages took about half the time of the earlier runs.
+
+.. list-table:: Stage times (seconds) from the run's log
+   :header-rows: 1
+
+   * - level
+     - stages and seconds
+   * - ``ecf_band``
+     - synthesis 37, floorplan 6, global placement 76, placement 61, tree 27, tree repair 91, global route
+       325, detailed route 1,070, antenna rounds 269, ECO 768, final 46, GDS 5, views 21 + 18 + 18
+   * - ``ecf_top``
+     - synthesis 43, floorplan 8, global placement 136, placement 104, tree 27, tree repair 373, global
+       route 2,052, detailed route 2,613 (0 violations), antenna rounds 343, ECO 801, final 49, GDS 9
+   * - sign-off
+     - band 2,027 (beside the top's build), top 1,447, own checks about 19 minutes
+
+Global routing left no overflow at either level. The top's ECO read what the fifth pass's did on its own
+extraction: ``r1: setup WNS 0.044 ns, TNS 0.000 ns; hold 0.051 ns``, kept over r0 (hold -0.069 ns).
+
+``build/signoff/summary.txt`` of the run, and ``make signoff`` exited 0::
+
+    ecf_band PASS
+    ecf_top PASS
+    four-state PASS
+    scan-shift-final PASS
+    keepout-final PASS
+    targets-final PASS
+    flat-timing PASS
+    clock-tree PASS
+
+.. list-table:: What each line rests on
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - ``ecf_band``
+     - ``SIGNOFF PASS ecf_band: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults``
+       (the clone has no lock beside it). Setup +0.067 ns, hold +0.025 ns, 901,027 um2 of cells, 39.43 mW,
+       record within 2% of ``runs/signoff.csv``
+   * - ``ecf_top``
+     - ``SIGNOFF PASS ecf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults``. Setup +0.044 ns,
+       hold +0.051 ns, 818,044 um2 of cells, 189.39 mW, 911 excepted endpoints, record included
+   * - ``four-state``
+     - ``func`` and ``bypass``: 200 core cycles from the core release, no unknown control output
+   * - ``scan-shift-final``
+     - band 2 chains of 3,073 flops; top 8 chains of 3,622 to 3,625 flops (spread 0.1%), 28,979 flops
+   * - ``keepout-final``
+     - no cell in the keep-out, 23 shapes below TopMetal2 there, all on the PLL's 21 signal nets at its pins;
+       ``VDDA`` in one piece with its strap; 0.236 mV (0.020%) at 4 mA
+   * - ``targets-final``
+     - band utilization 53.2% (901,027 um2 of cells in 1,694,818 um2), macros, halos, pins, chains and layers
+   * - ``flat-timing``
+     - every mode at both corners, TNS 0 throughout; worst setup +0.044 ns (slow ``func``), worst hold
+       +0.025 ns (fast, inside ``u_band3``), +0.109 ns (slow ``bypass`` and ``shift``, a band's core-to-ring
+       synchronizer); every port budget met, the smallest margin ``cov_data`` 0.135 ns (slow)
+   * - ``clock-tree``
+     - band ``core_clk`` skew 0.545 ns; flat ``core_clk`` over all 28,407 registers 1.890 ns (slow)
+
+The slack items of both levels and the flat figures are those of the fifth pass to the picosecond. The two
+sign-off runs in the clone have no lock to compare; the same results, copied into the working tree, passed
+lock in the runs below. ``make signoff`` had not been run before on a commit with the fifth pass's ECO, so this
+is the first run from a clean checkout in which every level and every own check passes.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` ran whole on the clone's results, copied into the working tree's ``build/`` (the
+band's sign-off folder taken as the band's own run for the top):
+
+- ``signoff run signoff/ecf_band.toml --release -j 5``: ``SIGNOFF PASS ecf_band: 29 passed; not applicable:
+  frozen, rebuilt, levels, goals, faults``, in 858 s. The kit's extra DRC rules are not run at a release of
+  over 10,000 cells. Coverage by the design's own bench alone is 98.3% of lines and 96.2% of branches, and
+  mutants 90% in both draws.
+- ``signoff run signoff/ecf_top.toml --release -j 6``: ``SIGNOFF PASS ecf_top: 31 passed; not applicable:
+  frozen, rebuilt, faults``, levels included. ``rtl_simulation_s`` was 19.7 s beside the clone's own checks
+  (22.4 s in the clone's top run).
+
+The table of runs
+~~~~~~~~~~~~~~~~~
+
+``runs/runs.csv`` now holds one row for each whole sign-off run of a pass and for this run's two levels. In
+those rows WNS and TNS are ``core_clk`` setup in ``func`` at the slow corner, hold is the worst of every mode
+and corner (removal included for the first pass's top), DRC is sign-off's marker count, and area is its cell
+area without the macros. Overflow is given only where the run's global routing log was read (this run: 0 at
+both levels). Figures the records of a pass do not give are left empty.

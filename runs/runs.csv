@@ -12,3 +12,14 @@ top_r3,b79f9f8+,ecf_top 3_place,-31.177,-31.177,0.079,,,655490
 top_r4,cea1e5b+,ecf_top 3_place,-31.165,-31.165,0.091,,,659582
 band_r7_ring_budget,b2e3fbe+,ecf_band 3_place,0.109,0.000,-0.632,,,778764
 top_r5_constraints,b2e3fbe+,ecf_top 3_place,0.008,0.000,0.098,,,659170
+band_p1_signoff,d84b511,ecf_band sign-off FAIL,-0.257,-10.720,-1.374,,0,892529
+band_p2_signoff,cf4f328,ecf_band sign-off OPEN,-0.049,-0.049,-1.326,,0,902307
+band_p3_signoff,6ea9a1e,ecf_band sign-off OPEN,-0.124,-0.159,0.051,,0,904850
+band_p4_signoff,b846878,ecf_band sign-off PASS,0.067,0.000,0.025,,0,901027
+top_p1_signoff,fb08b5a,ecf_top sign-off FAIL,-2.921,,-4.722,,0,
+top_p2_signoff,cf37ac1,ecf_top sign-off FAIL,-0.499,-37.700,-0.003,,0,
+top_p3_signoff,0087e1e,ecf_top sign-off OPEN,-0.412,-2.125,-0.063,,0,784554
+top_p4_signoff,6b240c6,ecf_top sign-off FAIL on record,0.054,0.000,0.051,,0,808858
+top_p5_signoff,e26241c,ecf_top sign-off PASS,0.044,0.000,0.051,,0,818044
+release_de7e2cc_band,de7e2cc,ecf_band make signoff PASS,0.067,0.000,0.025,0,0,901027
+release_de7e2cc_top,de7e2cc,ecf_top make signoff PASS,0.044,0.000,0.051,0,0,818044

@@ -25,7 +25,10 @@ band of commit b846878, whose whole run is **SIGNOFF PASS**, and the top of comm
 views (the fourth pass's routed top with a new ECO at the bands' pins), whose whole run is
 **SIGNOFF PASS** (31 checks passed, record included; its first whole run had failed only `record`, on `excepted_endpoints` 911 against 907, renewed by `--only exceptions --record`) ([runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst)). `signoff/pending` is empty. Flat timing
 across the two levels, the project's own check, **passes** in every mode at both corners on these layouts
-([runs/flat_timing.rst](runs/flat_timing.rst)).
+([runs/flat_timing.rst](runs/flat_timing.rst)). `make signoff` from a clean clone of commit de7e2cc, which holds
+this design, rebuilt both levels from their RTL to GDS in one run and gave **PASS on every line**: SIGNOFF PASS at
+both levels and every own check, with the same figures. `signoff run --release` passes at both levels on its
+results ([runs/make_signoff.rst](runs/make_signoff.rst)).
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
@@ -42,11 +45,11 @@ across the two levels, the project's own check, **passes** in every mode at both
 | scan | full scan, chains within 10% | routed band: 2 chains of 3,073 flops; final top: 8 chip chains of 3,622 to 3,625 flops (0.1% spread), 28,979 scan flops, 8 lockup latches, each chain a top segment of 549 or 552 flops and one band chain | `make targets-final`; `make scan-shift-final` on the band and the fifth-pass top, [runs/scan_shift.rst](runs/scan_shift.rst) |
 | coverage | 90% of lines and branches at each level | band 99.88% and 99.73% (fourth-pass run); top 99.26% and 97.81% (fifth-pass runs, as in the fourth) | sign-off runs |
 | mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | sign-off runs, [runs/mutants.rst](runs/mutants.rst) |
-| bench time | twelve runs under 40 s together | band 4.7 s (fourth-pass run), top 36.8 s of RTL simulation (sign-off's `rtl_simulation_s`, the fifth pass's last whole top run; 39.9 s in the run before it), both measured under load beside other runs; not timed on a quiet machine | sign-off runs |
+| bench time | twelve runs under 40 s together | top 22.4 s of RTL simulation (sign-off's `rtl_simulation_s`) in the clean clone's run of de7e2cc, 19.7 s in the top's `--release` run; band 2.1 s. Both beside other runs on a machine that was otherwise quiet; the fifth pass's runs under heavier load gave 36.8 to 39.9 s | [runs/make_signoff.rst](runs/make_signoff.rst) |
 | static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VSS 0.652 mV (0.054%), VDD 0.562 mV (0.047%); top VSS 0.865 mV (0.072%), VDD 1.090 mV (0.091%), `VDDA` 0.236 mV (0.020%) | sign-off runs; `make keepout-final` (PASS, fifth-pass top), [runs/pll_keepout.rst](runs/pll_keepout.rst) |
 | power | (reported) | band 39.43 mW in the workload; top 189.4 mW (with each band's own run) | sign-off runs |
 | DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,046 instances), 0 antenna nets, 0 router violations. Top: 0 DRC markers (590 rules of the main deck; each band as its own run), LVS clean with the PLL as a black box (139,978 instances), 0 antenna nets, 0 router violations | band: fourth-pass run; top: fifth-pass runs |
-| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF PASS, 29 checks passed. Top SIGNOFF PASS, 31 checks passed (every slack item, levels, drc, lvs, ir, record). Flat: passes (`make flat-timing`, every mode and corner; `make clock-tree` passes) | [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst), [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst), [runs/flat_timing.rst](runs/flat_timing.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF PASS, 29 checks passed. Top SIGNOFF PASS, 31 checks passed (every slack item, levels, drc, lvs, ir, record). Flat: passes (`make flat-timing`, every mode and corner; `make clock-tree` passes). `make signoff` from a clean clone of de7e2cc: every line PASS. `--release`: SIGNOFF PASS at both levels (band 29, top 31 checks) | [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst), [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst), [runs/flat_timing.rst](runs/flat_timing.rst), [runs/make_signoff.rst](runs/make_signoff.rst) |
 
 ## Status
 
@@ -57,9 +60,12 @@ file a corner, each written in a session of its own, from the routed band); whol
 and of the top at each of five passes; both levels signed off (SIGNOFF PASS: the band of commit b846878,
 the top of commit e26241c on its views); flat timing across both levels met in every mode at both corners;
 the project's own checks (four-state simulation, scan shift, PLL keep-out with `VDDA` IR, utilization, flat
-timing and clock trees) pass on the final layouts of the fifth pass; `make signoff` from a clean clone of commit
-09fdcd0 (the fourth pass's design) rebuilt both levels to GDS and signed both off, and failed only on that
-design's flat timing ([runs/make_signoff.rst](runs/make_signoff.rst)).
+timing and clock trees) pass on the final layouts of the fifth pass. `make signoff` from a clean clone of commit
+de7e2cc (the fifth pass's design) rebuilt both levels from their RTL to GDS, ECO included, in one run of 3 h 19 min,
+and gave SIGNOFF PASS at both levels with every own check passing ([runs/make_signoff.rst](runs/make_signoff.rst)).
+By the exit criteria of the specification this run signs the design off. The release bars
+(`signoff run --release`) pass at both levels on its results, and the band's rows of `runs/signoff.csv` were
+renewed by a whole `--record` run on them.
 
 **RTL freeze** was declared at commit d8089e4. Since then two RTL changes were made, each with its reason:
 the solver's `code_bits` became a packed array (commit 79a416d), because the rtl check could not pair the 735
@@ -87,25 +93,21 @@ byte for byte.
 
 Open, in the order we will take them:
 
-- `make signoff` from a clean clone of the fifth pass's commit: the release run above is of commit 09fdcd0,
-  and ran in two sessions (its clone's `build/` kept between them, every stage redone from an empty folder
-  once). The fifth pass's top ECO and its own checks were run in the working tree.
 - The margins between the bands' core and ring registers in `bypass` are thin: flat on the fifth-pass top, the
   core-to-ring synchronizer stages keep +0.063 to +0.082 ns of hold at the fast corner (+0.109 to +0.225 slow)
   and the ring's release of the core reset synchronizer +0.065 to +0.136 ns of removal (+0.399 to +0.602 slow).
   Neither of the band's own modes times those crossings as one clock with a ring pin behind its core pin, so
   the band's flow repairs neither for it; the top holds them by where it puts the band's `ref_clk` pin.
-- `runs/signoff.csv` holds the band's third-pass figures; the band's fourth-pass run met them within 2%. A
-  whole band run with `--record` (its own `--out`) was started in the fifth pass and stopped in its drc check,
-  which took 4,419 s in the fourth pass's run, before the session's end; nothing of it was recorded.
 - The top's global routing leaves one long net on the scaled estimate: `wire24581` drives 0.61 pF over 1.2 mm
   to the solver's lane registers (-1.018 ns there, met routed). Its setup repair works on the worst 10% of the
   failing endpoints only.
 - The band's Liberty view carries no power; sign-off's power and IR at the top add each band's own run's
   power instead.
-- The top bench has not been timed on a quiet machine; under load sign-off gave 36.8 to 39.9 s of RTL simulation in the
-  fifth pass's whole runs (40.4 s in the fourth's) against 40 s.
-- Mutant survivors: three at each level, in [runs/mutants.rst](runs/mutants.rst).
+- The top bench has not been timed on an idle machine. Beside other runs it took 19.7 to 22.4 s of RTL
+  simulation, and 36.8 to 40.4 s under the heavier load of the fourth and fifth passes, against 40 s.
+- Mutant survivors, in [runs/mutants.rst](runs/mutants.rst): top 13, 100 and 102; band 12, 24 and 25 of the whole
+  draw and 91 and 105 of the control draw by the design's own bench alone, which binds at a release (the band
+  testbench catches 24 and 25).
 - The PLL view gives `LOCK` no arc, so the flow's check lists the lock synchronizer's first stage as
   unconstrained; sign-off times it through its `set_max_delay`.
 - The top's own stage scripts still remove no rebuffer chains at global routing (the router crashes on it,
@@ -134,5 +136,5 @@ with four copies of the band's abstract. Every stage saves a database under `bui
 content of its inputs changes. `make signoff` rebuilds every level to GDS, runs `signoff run` whole on each,
 then the project's own checks (`four-state`, `scan-shift-final`, `keepout-final`, `targets-final`,
 `flat-timing`, `clock-tree`), and writes each verdict to `build/signoff/summary.txt`; it fails unless every
-line says PASS. It takes several hours, most of it in detailed routing and the DRC decks, and runs outside
-CI. The GDS streamer needs KLayout's Python module (`PYTHON_EXE`).
+line says PASS. It takes several hours (3 h 19 min for commit de7e2cc on a machine with 15 cores and little
+else running), most of it in the top's global and detailed routing and the DRC decks, and runs outside CI. The GDS streamer needs KLayout's Python module (`PYTHON_EXE`).
