@@ -114,6 +114,9 @@ Open, in the order we will take them:
   `flow/lib/global_route_top.tcl`), and the band's global routing removes them outside the incremental route.
 - The reference balance at the tree stage (`flow/lib/ref_balance.tcl`) still delays the bands' `ref_clk` pins
   to the top's core registers; the ECO undoes part of it on the routed top.
+- The top's own abstract (LEF and a Liberty view a corner) is not written yet; `make` builds the top's GDS,
+  netlist and SPEF only. In `func` its sample and flow lanes are timed against the PLL's clock, which leaves
+  the top as the forwarded `core_clk_out`, so a Liberty view of that mode needs its arcs related to that port.
 
 ## Building and testing
 
