@@ -252,6 +252,44 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(BAND)/6_final.gds flow/bin/stream_gds.p
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.gds
 
+# TOP ABSTRACT
+# Written like the band's, in the constraints' view mode, where ref_clk runs the core through the clock mux
+# (flow/ecf_top/setup.tcl).
+TOP_ABSTRACT_VIEWS := $(foreach corner,slow fast typ,$(TOP)/abstract/ecf_top_$(corner).lib)
+
+.PHONY: top-abstract
+top-abstract: $(TOP_ABSTRACT_VIEWS)
+
+$(TOP)/abstract/views.sha: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $< $(TOP_INPUTS) flow/lib/abstract.tcl flow/bin/clock_output_arc.py
+
+$(TOP)/abstract/ecf_top_%.lib: $(TOP)/abstract/views.sha
+	@$(RUN) $(TOP)/logs/abstract_$*.log env $(TOP_ENV) CORNER=$* SOURCE_STAGE=6_final \
+	  $(OPENROAD) flow/lib/abstract.tcl
+	@$(CHECK_LOG) $(TOP)/logs/abstract_$*.log
+
+$(TOP)/abstract/ecf_top.lef: $(TOP)/abstract/ecf_top_slow.lib
+
+# HAND-OFF
+# GDS, LEF, a Liberty view and a SPEF a corner, and the final netlist of each level, the PLL's views and the
+# constraints, gathered under build/handoff.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: band-final band-abstract top-final top-abstract
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/ecf_band $(HANDOFF)/ecf_top $(HANDOFF)/ecf_pll $(HANDOFF)/sdc
+	@for level in $(BAND):ecf_band $(TOP):ecf_top; do \
+	  dir=$${level%%:*}; name=$${level##*:}; \
+	  cp $$dir/6_final.gds $(HANDOFF)/$$name/$$name.gds; \
+	  cp $$dir/6_final.v $(HANDOFF)/$$name/$$name.v; \
+	  cp $$dir/abstract/$$name.lef $$dir/abstract/$${name}_*.lib $(HANDOFF)/$$name/; \
+	  for corner in slow fast typ; do cp $$dir/6_final.$$corner.spef $(HANDOFF)/$$name/$${name}_$$corner.spef; done; \
+	done
+	@cp views/ecf_pll/* $(HANDOFF)/ecf_pll/
+	@cp sdc/*.sdc $(HANDOFF)/sdc/
+	@ls -R $(HANDOFF)
+
 # TRIAL SYNTHESIS
 TRIAL_CPP := 8 9 10
 TRIAL := $(BAND)/trial
@@ -330,7 +368,8 @@ clock-tree:
 	  || failed=1; done; done; exit $$failed
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the sign-off command on each, whole, and the project's own checks.
+# Every level from its RTL to GDS, the sign-off command on each, whole, the project's own checks and the
+# hand-off views.
 # Each step's verdict goes to build/signoff/summary.txt, and make fails at the end if any step failed.
 SIGNOFF_JOBS := 8
 SUMMARY := build/signoff/summary.txt
@@ -345,7 +384,9 @@ signoff:
 	@: > $(SUMMARY)
 	-@$(MAKE) --no-print-directory -j2 signoff-levels
 	-@for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory own-$$check; done
-	@for step in ecf_band ecf_top $(OWN_CHECKS); do \
+	-@if $(MAKE) --no-print-directory handoff > build/signoff/handoff.out 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "handoff $$result" >> $(SUMMARY)
+	@for step in ecf_band ecf_top $(OWN_CHECKS) handoff; do \
 	  grep -q "^$$step " $(SUMMARY) || echo "$$step MISSING" >> $(SUMMARY); done
 	@cat $(SUMMARY)
 	@! grep -v ' PASS$$' $(SUMMARY)

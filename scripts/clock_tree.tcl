@@ -66,10 +66,27 @@ foreach clock {core_clk ref_clk} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "CLOCK %s %s %s registers %d latency min %.3f mean %.3f max %.3f skew %.3f ns" \
       $label $clock $group [llength $values] $least $mean $most [expr {$most - $least}]]
+    dict set means $clock $group $mean
     if {$group eq [lindex [dict keys $groups] 0]} {
       dict lappend figures clock_latency_ns $mean
       dict lappend figures clock_skew_ns [expr {$most - $least}]
     }
+  }
+}
+
+# FORWARDED CLOCK
+# The chip clocks the far ends of the lanes from core_clk_out, and the lane budgets count from the mean
+# arrival at the registers, so the chip's tree must reach its lane registers this much after the port.
+if {$level ne "ecf_band"} {
+  set vertex [lindex [[sta::find_pin core_clk_out] vertices] 0]
+  set arrival [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $arrival core_clk_out $corner]} {
+    fail "$label: no clock arrival at core_clk_out"
+  }
+  set port_latency [sta::time_sta_ui [dict get $arrival core_clk_out $corner]]
+  dict for {group mean} [dict get $means core_clk] {
+    puts [format "FORWARD %s core_clk_out latency %.3f ns, core_clk registers of %s %.3f ns behind it" \
+      $label $port_latency $group [expr {$mean - $port_latency}]]
   }
 }
 

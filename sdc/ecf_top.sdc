@@ -23,9 +23,12 @@ if {$functional} {
   set core_period $ref_period
 }
 
-# Forwarded core clock, as the chip receives it
-create_generated_clock -name core_clk_out -source $core_root -master_clock $core_clock -divide_by 1 \
-  [get_ports core_clk_out]
+# Forwarded core clock, as the chip receives it. The timing view leaves it a plain output, so that the
+# model gives it an arc from ref_clk.
+if {$ecf_mode ne "view"} {
+  create_generated_clock -name core_clk_out -source $core_root -master_clock $core_clock -divide_by 1 \
+    [get_ports core_clk_out]
+}
 
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -49,6 +52,12 @@ switch $ecf_mode {
     set_case_analysis 0 [get_ports pll_bypass]
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+  }
+  view {
+    # The timing view runs the core on ref_clk through the clock mux, as in bypass, with scan_en free so that
+    # the chain ports get their arcs. Its arcs do not depend on the period.
+    set_case_analysis 1 [get_ports pll_bypass]
+    set_case_analysis 0 [get_ports test_mode]
   }
   flow {
     # The flow times the PLL clock and leaves scan_en free. A free test_mode would also pass ref_clk through
@@ -105,7 +114,7 @@ set_output_delay {*}$ref_outside -max 20.0 $ring_outputs
 set_output_delay {*}$ref_outside -min 0.0 $ring_outputs
 
 # SCAN
-if {$ecf_mode in {shift flow}} {
+if {$ecf_mode in {shift flow view}} {
   set_input_delay {*}$ref_outside -max 20.0 [get_ports {scan_in[*]}]
   set_input_delay {*}$ref_outside -min 0.0 [get_ports {scan_in[*]}]
   set_output_delay {*}$ref_outside -max 20.0 [get_ports {scan_out[*]}]

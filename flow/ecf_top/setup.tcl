@@ -73,3 +73,10 @@ set route_cap_scale {slow 1.25 fast 0.88}
 # were at 2.201 ns routed and extracted (fast corner), so the hold paths into them missed by 0.063 ns. The
 # flow's 0.05 ns and 0.25 ns for that gap.
 set eco_clock_hold_uncertainty 0.30
+
+# TIMING VIEW
+# The view is written with ref_clk running the core through the clock mux, as in bypass, since the PLL's
+# clock starts inside the block and a view relates its arcs to input ports only. core_clk_out then gets one
+# plain arc from ref_clk, so that the clock passes through the view (flow/bin/clock_output_arc.py).
+set view_mode view
+set view_clock_output {ref_clk core_clk_out}

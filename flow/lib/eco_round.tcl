@@ -28,27 +28,12 @@ set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_propagated_clock [all_clocks]
 
 # PARASITICS AT EACH CORNER
-# Sign-off times the slow corner with maximum and the fast corner with minimum RC: the kit's nominal
-# extraction, with its capacitance scaled by 1.12 and 0.88 ('signoff help timing', corners and parasitics;
-# the factors stand in the C_UNIT of sign-off's own SPEF files). Repair on the nominal figures left the top
-# 0.5 ns short of sign-off's setup slack.
-set rc_scale {slow 1.12 fast 0.88 typ 1.0}
+# Repair on the kit's nominal extraction left the top 0.5 ns short of sign-off's setup slack, so each corner
+# reads it with sign-off's capacitance scale (flow/lib/flow.tcl).
 proc read_corner_parasitics {stage spef} {
   exec env EXTRACT_STAGE=$stage EXTRACT_SPEF=$spef \
     openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
-  set source [open $spef]
-  set text [read $source]
-  close $source
-  dict for {corner scale} $::rc_scale {
-    set scaled [file rootname $spef].$corner.spef
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]} {
-      error "no '*C_UNIT 1 PF' line in $spef"
-    }
-    set out [open $scaled w]
-    puts -nonewline $out $corner_text
-    close $out
-    read_spef -corner $corner $scaled
-  }
+  read_scaled_spef $spef [dict keys $::rc_scale]
 }
 
 # Register clock pins whose slew at the typical corner comes within 5 ps of sign-off's 150 ps. The pins

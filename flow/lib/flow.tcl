@@ -40,6 +40,32 @@ proc read_constraints {} {
   source $::kit_dir/setRC.tcl
 }
 
+# PARASITICS AT EACH CORNER
+# Sign-off times the slow corner with maximum and the fast corner with minimum RC: the kit's nominal
+# extraction, with its capacitance scaled by 1.12 and 0.88 ('signoff help timing', corners and parasitics;
+# the factors stand in the C_UNIT of sign-off's own SPEF files).
+set rc_scale {slow 1.12 fast 0.88 typ 1.0}
+proc read_scaled_spef {spef corners} {
+  set source [open $spef]
+  set text [read $source]
+  close $source
+  foreach corner $corners {
+    set scale [dict get $::rc_scale $corner]
+    set scaled [file rootname $spef].$corner.spef
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" corner_text]} {
+      error "no '*C_UNIT 1 PF' line in $spef"
+    }
+    set out [open $scaled w]
+    puts -nonewline $out $corner_text
+    close $out
+    if {[llength $corners] == 1} {
+      read_spef $scaled
+    } else {
+      read_spef -corner $corner $scaled
+    }
+  }
+}
+
 # STAGE DATABASES
 proc load_stage {stage corners} {
   read_timing_views $corners
