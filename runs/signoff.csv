@@ -21,7 +21,7 @@ ecf_top,bench_solve_max_cycles,436
 ecf_top,cell_area_um2,808858
 ecf_top,core_area_um2,1.15255e+07
 ecf_top,die_area_um2,1.15665e+07
-ecf_top,excepted_endpoints,911
+ecf_top,excepted_endpoints,897
 ecf_top,exceptions,25
 ecf_top,hold_slack_ns,0.051029
 ecf_top,max_delays_ns,48.695

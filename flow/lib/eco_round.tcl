@@ -88,30 +88,51 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock pins near the slew bound get a buffer of their own at their centre, on their leaf net.
+# Clock pins near the slew bound get a buffer of their own on their leaf net, one for each group of them
+# within 100 um, at the group's centre. On the top of commit 8409824 one buffer took five such pins of a
+# leaf net, one of them 1.2 mm from the other four, and left that pin at 0.26 ns at the typical corner.
 set dbu [$block getDbUnitsPerMicron]
+set clock_group_reach [expr {100 * $dbu}]
+proc pin_location {pin} {
+  return [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+}
 set far_pins {}
 foreach pin [slow_clock_pins] {
   dict lappend far_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
 }
 set clock_buffers 0
 dict for {net pins} $far_pins {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
+  while {[llength $pins]} {
+    lassign [pin_location [lindex $pins 0]] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach pin $pins {
+      lassign [pin_location $pin] px py
+      if {abs($px - $seed_x) + abs($py - $seed_y) <= $clock_group_reach} {
+        lappend group $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    set pins $rest
+
+    set x 0
+    set y 0
+    foreach pin $group {
+      lassign [pin_location $pin] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set location [list [expr {$x / double([llength $group]) / $dbu}] [expr {$y / double([llength $group]) / $dbu}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $group -location $location \
+      -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+    puts "eco: eco_clkbuf_$clock_buffers drives [llength $group] clock pins of $net at $location"
+    # The resizer times the new clock net without parasitics, so a level may give its loads more hold margin.
+    if {[info exists eco_clock_hold_uncertainty]} {
+      set_clock_uncertainty -hold $eco_clock_hold_uncertainty $group
+    }
+    incr clock_buffers
   }
-  set location [list [expr {$x / double([llength $pins]) / $dbu}] [expr {$y / double([llength $pins]) / $dbu}]]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
-    -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
-  puts "eco: eco_clkbuf_$clock_buffers drives [llength $pins] clock pins of $net at $location"
-  # The resizer times the new clock net without parasitics, so a level may give its loads more hold margin.
-  if {[info exists eco_clock_hold_uncertainty]} {
-    set_clock_uncertainty -hold $eco_clock_hold_uncertainty $pins
-  }
-  incr clock_buffers
 }
 
 # BLOCK PINS (flow/lib/block_eco.tcl), where the level's settings ask for them
