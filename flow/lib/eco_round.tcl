@@ -88,17 +88,34 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock pins near the slew bound get a buffer of their own on their leaf net, one for each group of them
-# within 100 um, at the group's centre. On the top of commit 8409824 one buffer took five such pins of a
-# leaf net, one of them 1.2 mm from the other four, and left that pin at 0.26 ns at the typical corner.
+# A leaf net with a clock pin near the slew bound gets a buffer for each group of its register clock pins
+# within 100 um, at the group's centre, and then drives only those buffers. On the top of commit 8409824 one
+# buffer took the five slow pins of a leaf net, one of them 1.2 mm from the other four, and left that pin at
+# 0.26 ns at the typical corner. With the slow pins alone in groups, a pin of the same net that had been
+# under the bound read 0.152 ns behind the new buffers' wires, against sign-off's 0.150 ns.
 set dbu [$block getDbUnitsPerMicron]
 set clock_group_reach [expr {100 * $dbu}]
 proc pin_location {pin} {
   return [[[sta::sta_to_db_pin $pin] getInst] getLocation]
 }
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
 set far_pins {}
 foreach pin [slow_clock_pins] {
-  dict lappend far_pins [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if {[dict exists $far_pins $net_name]} {
+    continue
+  }
+  set sinks {}
+  foreach load [get_pins -of_objects $net] {
+    if {[dict exists $register_clock_pins [get_full_name $load]]} {
+      lappend sinks $load
+    }
+  }
+  dict set far_pins $net_name $sinks
 }
 set clock_buffers 0
 dict for {net pins} $far_pins {
