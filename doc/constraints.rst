@@ -21,11 +21,24 @@ Each level has one constraint file and a small file per sign-off mode, which nam
      - sign-off of the band, one mode each
    * - ``sdc/ecf_top_func.sdc``, ``_bypass``, ``_shift``
      - sign-off of the top, one mode each
+   * - ``sdc/ecf_top.sdc`` with ``ecf_mode`` set to ``view``
+     - the top's timing views (``flow/ecf_top/setup.tcl``)
 
 Every file sets 0.3 ns of setup and 0.05 ns of hold uncertainty on every clock, 5% early and late derates on
 cell and net delays, ``sg13g2_buf_2`` as the driver of every input (clock ports too) and 20 fF on every
 output. Timing views for hand-off are written with the Tcl variable ``ecf_views`` set, which leaves the clock
 ports undriven, because the view would otherwise count that driver into every arc.
+
+Each view is written in a session with one corner loaded, from the routed level's extraction with that
+corner's capacitance scale (1.12 at the slow corner, 0.88 at the fast one), as sign-off reads it. The band's
+view uses the flow's constraints. The top's view uses a mode of its own, ``view``, in which ``pll_bypass`` is
+held at 1 and ``scan_en`` is free, so ``ref_clk`` runs the core through the clock mux and the chain ports get
+their arcs. The PLL's clock starts inside the block, and a timing model relates its arcs to input ports only,
+so in the view every arc of the lanes counts from ``ref_clk``. ``core_clk_out`` carries no generated clock in
+this mode. The model gives that port two edge arcs, which pass no clock. They are replaced by one
+positive-unate arc from ``ref_clk`` (``flow/bin/clock_output_arc.py``), so a chip that reads the view gets the
+clock at ``core_clk_out`` in ``bypass`` and ``shift``. In ``func`` the chip creates the PLL's clock on
+``core_clk_out``, and the lanes are timed by their budgets against it (see the integration notes).
 
 Modes
 -----

@@ -140,27 +140,28 @@ Status of the covering tests
      - Bench run ``r3_config`` passes, with the last write reaching band 3 four ``ref_clk`` cycles before
        ``core_rst_n`` rises; ``reset_min`` passes.
    * - R4
-     - The forwarded clock is defined in every mode, and the early sign-off of the top passes. The latency figure
-       waits for the routed top.
+     - The forwarded clock is defined in every mode, and sign-off of the routed top passes in every mode. The
+       latency from ``core_clk_out`` to the mean arrival at the top's registers is 0.898 ns (slow) and 0.400 ns
+       (fast) on the final layout, given in the integration notes from ``make clock-tree``.
    * - R5
      - Bench run ``lines5`` passes.
    * - R6, R12
      - Bench runs ``r6_pll`` and ``resets`` pass; the PLL model flags any divider change while ``RESET`` is low,
        from the end of the first PLL reset on.
    * - R7
-     - The band's routed sign-off times ``shift`` and misses: the scan ports count from ``ref_clk`` while two
-       chain ends are core registers (-1.374 ns hold, -1.134 ns output setup at the slow corner). Listed in
-       ``signoff/pending``.
+     - ``signoff run`` times ``shift`` at both levels with the scan ports' 20 ns budgets and passes (band setup
+       +0.074 ns, top +12.329 ns, hold +0.025 and +0.024 ns at the fast corner).
    * - R8
      - The scan shift simulation passes through every chain of the placed netlists (band chains of 3,073, chip
        chains of 3,622 to 3,625 flops, 0.1% spread) and of the routed band (3,073 and 3,073).
    * - R9
      - Done: 40,133, 40,139 and 40,116 cells at 8, 9 and 10 cycles per pixel; 10 chosen.
    * - R10
-     - The routed band is at 52.7% against 50 to 54% (``scripts/check_targets.py``), sign-off's figure 64.4%.
+     - The routed band is at 53.2% against 50 to 54% (``make targets-final``), sign-off's figure 64.7%.
    * - R13
-     - Sign-off's IR at the top adds each band's power from the band's own run (39.07 mW in the workload), so the
-       band's Liberty view carries no power of its own yet. The band alone drops 1.30 mV (0.109%).
+     - Sign-off's IR at the top draws each band's power from the band's own run (39.43 mW in the workload), and
+       the top's total of 189.2 mW includes the four bands. The band's Liberty view carries no power of its own.
+       The top drops 0.702 mV on ``VDD`` and 0.742 mV on ``VSS``, the band 0.562 mV and 0.652 mV.
    * - R14
      - Bench run ``stalls`` with random ``flow_ready`` passes; ``flow_ready`` and ``cov_ready`` have a 3.0 ns
        budget inside the band.

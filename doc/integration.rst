@@ -13,8 +13,12 @@ Clocks
   ``core_clk_out``, which forwards the clock mux output. The blocks at both ends of the sample and flow lanes
   must be clocked from ``core_clk_out``.
 - The lane budgets (3.9 ns on sample lanes, 3.5 ns on flow lanes, in and out) count from the mean clock arrival
-  at our own registers. The chip's tree must therefore match the latency from ``core_clk_out`` to our registers,
-  which will be taken from the final routed run and given here. Until then no figure stands.
+  at our own registers. The chip's tree must therefore reach the registers at the far ends of the lanes as long
+  after ``core_clk_out`` as ours are. On the final layout (commit c265bc7) the mean arrival at the top's core
+  registers, from which the top's lane budgets count, lies 0.898 ns behind ``core_clk_out`` at the slow corner
+  and 0.400 ns at the fast corner. The bands' registers, which hold the lanes' pin registers, lie 0.146 to
+  0.756 ns (slow) and 0.105 to 0.377 ns (fast) behind it, and flat timing holds every band budget with those
+  arrivals. The clock-tree check (``make clock-tree``) reports these figures from the final layout.
 - ``pll_bypass`` and ``test_mode`` are static. They may change only while both ``ref_rst_n`` and ``core_rst_n``
   are asserted.
 
@@ -45,11 +49,18 @@ Floorplan and power
 - ``VDDA`` (1.2 V, 4 mA) is fed at the south end of its own TopMetal2 straps and must never be joined to ``VDD``.
   Nothing may route over the PLL and its 20 um halo below TopMetal2.
 
-Hand-off status
----------------
+Hand-off
+--------
 
-The views handed over are the GDS, LEF and Liberty of ``ecf_band`` and ``ecf_top``, the PLL views in
-``views/ecf_pll/``, the band's port budgets and the exception reasons in the constraints note. Both levels are
-routed and streamed (``build/ecf_band/6_final.gds``, ``build/ecf_top/6_final.gds``). The band's LEF and its
-slow, typical and fast Liberty views are written from the routed band with its extracted parasitics, each
-corner in a session of its own. Neither level is signed off yet; ``signoff/pending`` lists what misses.
+``make handoff`` gathers the views under ``build/handoff``: for ``ecf_band`` and ``ecf_top`` the GDS, the LEF,
+a Liberty view and a SPEF for each corner (slow, typical, fast) and the final netlist, the PLL's views from
+``views/ecf_pll/``, and the constraint files. The band's port budgets and the exception reasons are in the
+constraints note. Each Liberty view is written from the routed level in a session with its corner alone, from
+the extraction with that corner's capacitance scale, as sign-off reads it.
+
+The top's Liberty view is written with ``ref_clk`` running the core through the clock mux, because the PLL's
+clock starts inside the block. Every lane arc therefore counts from ``ref_clk``, and ``core_clk_out`` has a
+plain arc from ``ref_clk``, which holds in ``bypass`` and ``shift``. In ``func`` the chip creates the PLL's clock
+on ``core_clk_out`` and times the lanes by their budgets against it, as above. The view carries no power.
+
+Both levels are signed off (see the README for the run).

@@ -586,3 +586,31 @@ ECO c (commit ``e26241c``) gives the chip's data inputs 0.5 ns of hold margin in
 
 TNS is 0 in every session. Every port budget passed in every session; the least margin is ``cov_data`` at
 1.365 ns inside against its 1.5 ns budget (``u_band0/cov_data[19]``, slow). ``make clock-tree`` passed.
+
+Top of commit c265bc7
+---------------------
+
+``make flat-timing`` in the ``make signoff`` run of commit c265bc7 ([make_signoff.rst](make_signoff.rst)), on
+the band of the fifth pass and the top rebuilt on views with each corner's parasitics:
+
+.. list-table:: Worst slack (ns)
+   :header-rows: 1
+
+   * - session
+     - setup
+     - hold
+   * - slow ``func``
+     - +0.067 (``u_band0/u_line_buffer/u_line2.u_macro/A_DOUT[2]`` to ``g_capture[2].word[2]_reg/D``)
+     - +0.181
+   * - slow ``bypass`` and ``shift``
+     - +12.712
+     - +0.130 (``u_band2/u_ring/core_running_reg/Q`` to ``u_band2/u_ring/u_run_sync.sync_stage1_reg/D``)
+   * - fast ``func``
+     - +3.348
+     - +0.024 (``u_solver/hold_y[0]_reg/Q`` to a ``g_stage[14]`` register)
+   * - fast ``bypass`` and ``shift``
+     - +16.863
+     - +0.024 (the same path)
+
+TNS is 0 in every session, and every port budget passed; the least margin is ``cov_data`` at 1.357 ns inside
+against 1.5 ns (``u_band3/cov_data[19]``, slow). ``make clock-tree`` passed.

@@ -221,3 +221,134 @@ those rows WNS and TNS are ``core_clk`` setup in ``func`` at the slow corner, ho
 and corner (removal included for the first pass's top), DRC is sign-off's marker count, and area is its cell
 area without the macros. Overflow is given only where the run's global routing log was read (this run: 0 at
 both levels). Figures the records of a pass do not give are left empty.
+
+Run at commit 8409824: views at sign-off's corners
+--------------------------------------------------
+
+Commit ``8409824`` writes each band view from the extraction with its corner's capacitance scale
+([handoff_views.rst](handoff_views.rst)), which changes the top's inputs, and adds the top's own views and
+``make handoff``. The band's netlist came out identical to that of ``de7e2cc`` (``6_final.v``, same checksum).
+A fresh clone ran ``make signoff`` from 22:16 to 01:05 at the lowest CPU priority, beside a local CI run and a
+KLayout antenna run for the first half hour.
+
+.. list-table:: Stage times (seconds) from the run's log
+   :header-rows: 1
+
+   * - level
+     - stages and seconds
+   * - ``ecf_band``
+     - synthesis 36, floorplan 4, global placement 67, placement 53, tree 29, tree repair 78, global route 258,
+       detailed route 775, antenna rounds 236, ECO 558, final 32, GDS 3, views 17 + 15 + 15
+   * - ``ecf_top``
+     - synthesis 43, floorplan 5, global placement 99, placement 65, tree 21, tree repair 251, global route
+       2,137, detailed route 2,613, antenna rounds 320, ECO 1,095, final 51, GDS 11
+
+The new views moved the top's path through its stages. Its flow read better slack at each step than the run
+of ``de7e2cc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's own timing)
+     - ``de7e2cc``
+     - ``8409824``
+   * - tree repair
+     - -0.120 ns
+     - +0.025 ns
+   * - global route (scaled capacitance)
+     - -1.018 ns, TNS -27.9 ns
+     - -0.223 ns, TNS -4.8 ns
+   * - routed, before the ECO
+     - +0.043 ns, hold -0.069 ns
+     - -0.110 ns, hold -0.047 ns
+   * - after the ECO
+     - +0.044 ns, hold +0.051 ns
+     - +0.192 ns, hold 0.000 ns
+
+The band passed (``SIGNOFF PASS ecf_band: 28 passed``, setup +0.067 ns, hold +0.025 ns, as before). The top
+failed two checks::
+
+    FAIL  clocks       15 of 18 items passed, 334 s
+            fail slew/func/typ_1p20V_25C: 260.68 ps (at most 150), u_solver/u_pipeline.g_stage[11].u_stage.out_y[27]_reg/CLK; 7 of 4399 pins over
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 897, recorded as 911 (within 0.02)
+    SIGNOFF FAIL ecf_top (not signed off): 28 passed; failed: clocks, record; not applicable: lock, frozen, rebuilt, faults
+
+Setup read +0.192 ns and hold +0.000439 ns (fast corner, ``g_stage[15]`` to ``g_stage[13]`` of the solver's
+pipeline). The seven slow clock pins hung on one ECO clock buffer. The ECO had found 37 clock pins near its
+0.145 ns bound at the typical corner and given each leaf net's group one ``sg13g2_buf_8`` at the group's centre.
+One group of five held ``out_y[27]_reg`` at (104.6, 2914.4) um with four registers near (340, 1740) um, so the
+buffer stood 1.2 mm from that register. The ECO now splits each leaf net's pins into groups within 100 um
+(commit ``d3d3a62``). The recorded ``excepted_endpoints`` was renewed from this top by
+``signoff run signoff/ecf_top.toml --only exceptions --record``. The own checks that ran before the run was
+resumed passed on this top: four-state, scan shift (28,979 flops on 8 chains), PLL keep-out (0.236 mV on
+``VDDA``) and the band's targets.
+
+The run was resumed in the same folder at commit ``d3d3a62``. The band's ECO wrote the same database, so only
+its sign-off ran again, and the top's ECO gave 12 clock buffers, four of them for a single pin::
+
+    r1: setup WNS 0.086 ns, TNS 0.000 ns; hold 0.022 ns
+    eco: r1 setup 0.086 ns, TNS 0.000 ns, hold 0.022 ns, 1 clock pins near the slew bound
+
+The pin near the bound, ``g_stage[14].u_stage.out_code[0]_reg/CLK``, read 0.152 ns at the typical corner on
+the flow's extraction. It had not been slow before the ECO, but its leaf net now also carried the wires to two
+new buffers 1 mm away, and its leaf buffer stands 320 um from it. We stopped the run during the band's
+sign-off, since the top's would have failed ``clocks`` on this pin. From commit ``c265bc7`` every register clock
+pin of such a leaf net is grouped, so the leaf net drives only the new buffers.
+
+The run was resumed once more at commit ``c265bc7``, from 01:44 to 03:13. The band's ECO again wrote the same
+database, and its sign-off ran again. The top's ECO gave 18 clock buffers::
+
+    r1: setup WNS 0.190 ns, TNS 0.000 ns; hold 0.024 ns
+    eco: r1 setup 0.190 ns, TNS 0.000 ns, hold 0.024 ns, 0 clock pins near the slew bound
+
+``build/signoff/summary.txt`` of the run, and ``make signoff`` exited 0::
+
+    ecf_band PASS
+    ecf_top PASS
+    four-state PASS
+    scan-shift-final PASS
+    keepout-final PASS
+    targets-final PASS
+    flat-timing PASS
+    clock-tree PASS
+    handoff PASS
+
+.. list-table:: What each line rests on
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - ``ecf_band``
+     - ``SIGNOFF PASS ecf_band: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults``.
+       The fifth pass's figures: setup +0.067 ns, hold +0.025 ns, 901,027 um2 of cells, 39.43 mW
+   * - ``ecf_top``
+     - ``SIGNOFF PASS ecf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults``. Setup +0.190 ns
+       (``func``, slow), +12.329 ns (``bypass`` and ``shift``); hold +0.024 ns (fast), +0.108 ns (typical),
+       +0.181 ns (slow); clock slew at most 0.122 ns at the typical corner; 53,532 cells, 821,306 um2; 189.22 mW;
+       IR 0.702 mV on ``VDD``, 0.742 mV on ``VSS``, 0.236 mV on ``VDDA``; 0 DRC markers, LVS clean (139,781
+       instances); ``rtl_simulation_s`` 19.3 s; record included
+   * - ``four-state``
+     - ``func`` and ``bypass``: 200 core cycles from the core release, no unknown control output
+   * - ``scan-shift-final``
+     - band 2 chains of 3,073 flops; top 8 chains of 3,622 to 3,625 flops, 28,979 flops, 8 lockup latches
+   * - ``keepout-final``
+     - no cell in the keep-out, 23 shapes below TopMetal2 there, all on the PLL's 21 signal nets at its pins;
+       ``VDDA`` 0.236 mV (0.020%) at 4 mA
+   * - ``targets-final``
+     - band utilization 53.2%, macros, halos, pins, chains and layers
+   * - ``flat-timing``
+     - every mode at both corners, TNS 0; setup +0.067 ns (slow ``func``, inside ``u_band0``), +12.712 ns
+       (``bypass`` and ``shift``); hold +0.024 ns (fast, the top's solver), +0.130 ns (slow ``bypass`` and
+       ``shift``, ``u_band2``'s core-to-ring synchronizer), +0.181 ns (slow ``func``); every port budget met,
+       the smallest margin ``cov_data`` 0.143 ns (slow)
+   * - ``clock-tree``
+     - the top's core registers lie 0.898 ns (slow) and 0.400 ns (fast) behind ``core_clk_out``, the bands'
+       registers 0.146 to 0.756 ns and 0.105 to 0.377 ns
+   * - ``handoff``
+     - ``build/handoff`` with GDS, LEF, three Liberty views, three SPEF files and the netlist of each level, the
+       PLL's views and the constraints
+
+The first run was stopped while it ran ``flat-timing`` on the top of ``8409824``, so that top has no flat or
+clock-tree result. ``signoff lock`` passes in the working tree. The release bars were not run on these
+results.

@@ -23,3 +23,6 @@ top_p4_signoff,6b240c6,ecf_top sign-off FAIL on record,0.054,0.000,0.051,,0,8088
 top_p5_signoff,e26241c,ecf_top sign-off PASS,0.044,0.000,0.051,,0,818044
 release_de7e2cc_band,de7e2cc,ecf_band make signoff PASS,0.067,0.000,0.025,0,0,901027
 release_de7e2cc_top,de7e2cc,ecf_top make signoff PASS,0.044,0.000,0.051,0,0,818044
+release_8409824_top,8409824,ecf_top make signoff FAIL on clocks and record,0.192,0.000,0.000,0,0,820553
+release_c265bc7_band,c265bc7,ecf_band make signoff PASS,0.067,0.000,0.025,0,0,901027
+release_c265bc7_top,c265bc7,ecf_top make signoff PASS,0.190,0.000,0.024,0,0,821306

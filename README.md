@@ -20,52 +20,53 @@ constraints in [doc/constraints.rst](doc/constraints.rst) and the review table i
 
 Figures name the commit and the run behind them. Timing is sign-off's: extracted parasitics, 5% derates,
 300 ps of setup and 50 ps of hold uncertainty, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
-corners. The figures below are those of the fifth pass ([runs/fifth_pass.rst](runs/fifth_pass.rst)): the
-band of commit b846878, whose whole run is **SIGNOFF PASS**, and the top of commit e26241c on that band's
-views (the fourth pass's routed top with a new ECO at the bands' pins), whose whole run is
-**SIGNOFF PASS** (31 checks passed, record included; its first whole run had failed only `record`, on `excepted_endpoints` 911 against 907, renewed by `--only exceptions --record`) ([runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst)). `signoff/pending` is empty. Flat timing
-across the two levels, the project's own check, **passes** in every mode at both corners on these layouts
-([runs/flat_timing.rst](runs/flat_timing.rst)). `make signoff` from a clean clone of commit de7e2cc, which holds
-this design, rebuilt both levels from their RTL to GDS in one run and gave **PASS on every line**: SIGNOFF PASS at
-both levels and every own check, with the same figures. `signoff run --release` passes at both levels on its
-results ([runs/make_signoff.rst](runs/make_signoff.rst)).
+corners. The figures below are those of `make signoff` run from a clean clone of commit 8409824 and resumed
+in the same folder at commit c265bc7 ([runs/make_signoff.rst](runs/make_signoff.rst)). Its band is the fifth
+pass's, rebuilt to the same netlist. Its top was rebuilt from synthesis on band views that now carry each
+corner's parasitics ([runs/handoff_views.rst](runs/handoff_views.rst)), with the ECO's clock-slew buffers
+grouped by distance. Both levels are **SIGNOFF PASS** (band 28 checks, top 30, record included; the clone has
+no lock beside it), `signoff/pending` is empty, and every own check passes,
+flat timing across the two levels included, in every mode at both corners
+([runs/flat_timing.rst](runs/flat_timing.rst)). The top's views and `make handoff` are new in this run.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.067 ns in `func`, +0.074 ns in `bypass` and `shift`; +0.588 ns or more at the typical corner, +0.804 or more at the fast. Top: +0.044 ns in `func` (TNS 0), +2.476 typical, +3.270 fast; `bypass` and `shift` +12.163 or more. Flat (both levels, `make flat-timing`): +0.044 ns in `func`, met in every mode and corner (TNS 0) | band b846878, [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst); top e26241c, [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst), [runs/flat_timing.rst](runs/flat_timing.rst) |
-| hold | 50 ps uncertainty at every corner | band: +0.025 ns (fast), +0.089 (typical), +0.181 (slow), every mode. Top: +0.051 ns (fast), +0.097 (typical), +0.160 (slow), every mode. Flat: +0.025 ns (fast, every mode, inside a band copy), +0.109 (slow `bypass` and `shift`, a band's core-to-ring synchronizer), +0.160 (slow `func`); the fourth pass's flat misses (-1.007 ns) are gone | same runs |
+| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.067 ns in `func`, +0.074 ns in `bypass` and `shift`; +0.588 ns or more at the typical corner, +0.804 or more at the fast. Top: +0.190 ns in `func` (TNS 0), +2.368 typical, +3.296 fast; `bypass` and `shift` +12.329 or more. Flat (both levels, `make flat-timing`): +0.067 ns in `func` (inside a band copy), met in every mode and corner (TNS 0) | c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst) |
+| hold | 50 ps uncertainty at every corner | band: +0.025 ns (fast), +0.089 (typical), +0.181 (slow), every mode. Top: +0.024 ns (fast), +0.108 (typical), +0.181 (slow), every mode. Flat: +0.024 ns (fast, every mode, at the top's solver), +0.130 (slow `bypass` and `shift`, a band's core-to-ring synchronizer), +0.181 (slow `func`) | same run |
 | throughput | one pixel per 8 to 10 cycles per band; goal at least 46.0 Mpixel/s | 46.009 Mpixel/s at 10 cycles per pixel (goal passes in the top's run) | band and top sign-off runs, bench `workload` |
 | solver latency | at most 448 cycles per band | 436 cycles | same |
 | eigenvector round trip | within 2,048 cycles of a window's last sample | 1,823 cycles (worst band) | same |
-| band size | about 16,000 cells (limit file: 32,000) | 40,138 synthesized, 37,707 by sign-off's count (buffers and ties aside), 50,130 placed after routing; size check passes | band sign-off run, b846878 |
-| top size | about 14,000 cells (limit file: 28,000) | 48,051 synthesized, 38,174 by sign-off's count, 53,236 on the final layout (818,044 um2); size check passes | top sign-off run, e26241c |
+| band size | about 16,000 cells (limit file: 32,000) | 40,138 synthesized, 37,707 by sign-off's count (buffers and ties aside), 50,130 placed after routing; size check passes | band sign-off run, b846878 and c265bc7 |
+| top size | about 14,000 cells (limit file: 28,000) | 48,051 synthesized, 38,174 by sign-off's count, 53,532 on the final layout (821,306 um2); size check passes | top sign-off run, c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst) |
 | band utilization | 52% on the final layout | 53.2% (`make targets-final`, PASS in its 50 to 54% window), sign-off's figure 64.7% | band b846878 |
 | outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (11.57 mm2, 1.46:1); band 2,398.56 x 1,009.26 um. At 52% the band (901,027 um2 of cells) needs 1,732,744 um2 free, 37,926 more than its 1,694,818; at the third pass's 9,049 um2 a row of 3.78 um, four more rows give 52.05% and five 51.78%, so band 2,398.56 x 1,028.16 um and die 2,817.60 x 4,180.68 um (11.78 mm2, 1.48:1) | [runs/top_floorplan.rst](runs/top_floorplan.rst), [runs/band_floorplan.rst](runs/band_floorplan.rst), band sign-off run |
 | channels | at most 30 um, no cells | 20 um | same |
-| scan | full scan, chains within 10% | routed band: 2 chains of 3,073 flops; final top: 8 chip chains of 3,622 to 3,625 flops (0.1% spread), 28,979 scan flops, 8 lockup latches, each chain a top segment of 549 or 552 flops and one band chain | `make targets-final`; `make scan-shift-final` on the band and the fifth-pass top, [runs/scan_shift.rst](runs/scan_shift.rst) |
-| coverage | 90% of lines and branches at each level | band 99.88% and 99.73% (fourth-pass run); top 99.26% and 97.81% (fifth-pass runs, as in the fourth) | sign-off runs |
+| scan | full scan, chains within 10% | routed band: 2 chains of 3,073 flops; final top: 8 chip chains of 3,622 to 3,625 flops (0.1% spread), 28,979 scan flops, 8 lockup latches, each chain a top segment and one band chain | `make scan-shift-final` in the run of c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst), [runs/scan_shift.rst](runs/scan_shift.rst) |
+| coverage | 90% of lines and branches at each level | band 99.88% and 99.73%; top 99.26% and 97.81% | sign-off runs; top c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst) |
 | mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20; top 29 of 30, 18 of 20 | sign-off runs, [runs/mutants.rst](runs/mutants.rst) |
-| bench time | twelve runs under 40 s together | top 22.4 s of RTL simulation (sign-off's `rtl_simulation_s`) in the clean clone's run of de7e2cc, 19.7 s in the top's `--release` run; band 2.1 s. Both beside other runs on a machine that was otherwise quiet; the fifth pass's runs under heavier load gave 36.8 to 39.9 s | [runs/make_signoff.rst](runs/make_signoff.rst) |
-| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VSS 0.652 mV (0.054%), VDD 0.562 mV (0.047%); top VSS 0.865 mV (0.072%), VDD 1.090 mV (0.091%), `VDDA` 0.236 mV (0.020%) | sign-off runs; `make keepout-final` (PASS, fifth-pass top), [runs/pll_keepout.rst](runs/pll_keepout.rst) |
-| power | (reported) | band 39.43 mW in the workload; top 189.4 mW (with each band's own run) | sign-off runs |
-| DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,046 instances), 0 antenna nets, 0 router violations. Top: 0 DRC markers (590 rules of the main deck; each band as its own run), LVS clean with the PLL as a black box (139,978 instances), 0 antenna nets, 0 router violations | band: fourth-pass run; top: fifth-pass runs |
-| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF PASS, 29 checks passed. Top SIGNOFF PASS, 31 checks passed (every slack item, levels, drc, lvs, ir, record). Flat: passes (`make flat-timing`, every mode and corner; `make clock-tree` passes). `make signoff` from a clean clone of de7e2cc: every line PASS. `--release`: SIGNOFF PASS at both levels (band 29, top 31 checks) | [runs/signoff_ecf_band.rst](runs/signoff_ecf_band.rst), [runs/signoff_ecf_top.rst](runs/signoff_ecf_top.rst), [runs/flat_timing.rst](runs/flat_timing.rst), [runs/make_signoff.rst](runs/make_signoff.rst) |
+| bench time | twelve runs under 40 s together | top 19.3 s of RTL simulation (sign-off's `rtl_simulation_s`) in the top's run of c265bc7, beside the band's flow and sign-off; 22.4 s in the run of de7e2cc; band 2.1 s. The fifth pass's runs under heavier load gave 36.8 to 39.9 s | c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst) |
+| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VSS 0.652 mV (0.054%), VDD 0.562 mV (0.047%); top VSS 0.742 mV (0.062%), VDD 0.702 mV (0.059%), `VDDA` 0.236 mV (0.020%) | sign-off runs; `make keepout-final` (PASS), [runs/pll_keepout.rst](runs/pll_keepout.rst); top c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst) |
+| power | (reported) | band 39.43 mW in the workload; top 189.2 mW (with each band's own run) | sign-off runs, top c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst) |
+| DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,046 instances), 0 antenna nets, 0 router violations. Top: 0 DRC markers (590 rules of the main deck; each band as its own run), LVS clean with the PLL as a black box (139,781 instances), 0 antenna nets, 0 router violations. The kit's antenna deck without the credit for diodes joined only on a higher metal finds two nets inside the band at ratios of 200.6 and 202.3 against 200, and none at the top (fifth-pass GDS) | band and top: c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst); [runs/handoff_views.rst](runs/handoff_views.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF PASS (28 checks passed in the clone, which has no lock; 29 with lock in the fifth pass). Top SIGNOFF PASS, 30 checks passed (every slack item, clocks, levels, drc, lvs, ir, record). Flat: passes (`make flat-timing`, every mode and corner; `make clock-tree` passes); every port budget met, the smallest margin `cov_data` 0.143 ns (slow). `signoff lock` passes in the working tree | c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst), [runs/flat_timing.rst](runs/flat_timing.rst) |
 
 ## Status
 
 Closed: the specification, interfaces and review table; the reference model and its cases; the RTL of every
 unit at full size; both testbenches; coverage and mutants at both levels; constraints for every mode; both
-levels through clock tree, routing, antenna repair, ECO, fill and GDS; the band's views (LEF and one Liberty
-file a corner, each written in a session of its own, from the routed band); whole sign-off runs of the band
-and of the top at each of five passes; both levels signed off (SIGNOFF PASS: the band of commit b846878,
-the top of commit e26241c on its views); flat timing across both levels met in every mode at both corners;
-the project's own checks (four-state simulation, scan shift, PLL keep-out with `VDDA` IR, utilization, flat
-timing and clock trees) pass on the final layouts of the fifth pass. `make signoff` from a clean clone of commit
-de7e2cc (the fifth pass's design) rebuilt both levels from their RTL to GDS, ECO included, in one run of 3 h 19 min,
-and gave SIGNOFF PASS at both levels with every own check passing ([runs/make_signoff.rst](runs/make_signoff.rst)).
-By the exit criteria of the specification this run signs the design off. The release bars
-(`signoff run --release`) pass at both levels on its results, and the band's rows of `runs/signoff.csv` were
-renewed by a whole `--record` run on them.
+levels through clock tree, routing, antenna repair, ECO, fill and GDS; the views of both levels (LEF and one
+Liberty file a corner, each written in a session of its own from the routed level, with that corner's
+parasitics) and `make handoff`, which gathers GDS, LEF, Liberty, SPEF and netlist of both levels with the PLL's
+views and the constraints; whole sign-off runs of both levels at each of five passes and since; flat timing
+across both levels met in every mode at both corners; the project's own checks (four-state simulation, scan
+shift, PLL keep-out with `VDDA` IR, utilization, flat timing and clock trees).
+
+`make signoff` from a clean clone of commit 8409824, resumed in the same folder at commit c265bc7 after two ECO
+changes, gave SIGNOFF PASS at both levels, PASS for every own check and built the hand-off views
+([runs/make_signoff.rst](runs/make_signoff.rst)). By the exit criteria of the specification this run signs the
+design off. The run before, from a clean clone of de7e2cc (the fifth pass's design), had passed every line in one
+go, and the release bars (`signoff run --release`) passed at both levels on its results. They were not run
+again on the run of c265bc7.
 
 **RTL freeze** was declared at commit d8089e4. Since then two RTL changes were made, each with its reason:
 the solver's `code_bits` became a packed array (commit 79a416d), because the rtl check could not pair the 735
@@ -93,17 +94,29 @@ byte for byte.
 
 Open, in the order we will take them:
 
+- `signoff run --release` has not been run on the results of c265bc7 (it passed on those of de7e2cc).
+- The top's hold margin is +0.024 ns at the fast corner (`u_solver/hold_y[0]_reg` to a `g_stage[14]` register
+  behind an ECO clock buffer), against +0.051 ns in the fifth pass.
+- Some leaf buffers of the solver pipeline's gated clocks (stages 11 to 14) stand up to 1 mm from their
+  registers. The ECO gives those leaf nets 18 buffers near the registers to hold the typical corner's clock
+  slew under 0.150 ns (worst 0.122 ns after it); the tree itself is not rebuilt.
 - The margins between the bands' core and ring registers in `bypass` are thin: flat on the fifth-pass top, the
-  core-to-ring synchronizer stages keep +0.063 to +0.082 ns of hold at the fast corner (+0.109 to +0.225 slow)
-  and the ring's release of the core reset synchronizer +0.065 to +0.136 ns of removal (+0.399 to +0.602 slow).
-  Neither of the band's own modes times those crossings as one clock with a ring pin behind its core pin, so
-  the band's flow repairs neither for it; the top holds them by where it puts the band's `ref_clk` pin.
-- The top's global routing leaves one long net on the scaled estimate: `wire24581` drives 0.61 pF over 1.2 mm
-  to the solver's lane registers (-1.018 ns there, met routed). Its setup repair works on the worst 10% of the
+  core-to-ring synchronizer stages keep +0.063 to +0.082 ns of hold at the fast corner (+0.109 to +0.225 slow;
+  +0.130 slow on the top of c265bc7) and the ring's release of the core reset synchronizer +0.065 to +0.136 ns
+  of removal (+0.399 to +0.602 slow). Neither of the band's own modes times those crossings as one clock with a
+  ring pin behind its core pin, so the band's flow repairs neither for it; the top holds them by where it puts
+  the band's `ref_clk` pin.
+- The top's Liberty view relates every lane arc to `ref_clk`, as in `bypass`, because the PLL's clock starts
+  inside the block and OpenSTA takes no related pin that is an output. In `func` the chip times the lanes by
+  their budgets against `core_clk_out` ([doc/integration.rst](doc/integration.rst)). Neither level's view
+  carries power; sign-off's power and IR at the top add each band's own run's power instead.
+- The kit's antenna deck without the credit for diodes joined only on a higher metal finds two nets inside the
+  band at ratios of 200.6 and 202.3 against 200. The kit's own deck and sign-off pass them, and they are not
+  repaired.
+- The top's global routing reads setup on a scaled estimate (-0.223 ns in the run of c265bc7, -1.018 ns in that
+  of de7e2cc from one long net, `wire24581`), met once routed. Its setup repair works on the worst 10% of the
   failing endpoints only.
-- The band's Liberty view carries no power; sign-off's power and IR at the top add each band's own run's
-  power instead.
-- The top bench has not been timed on an idle machine. Beside other runs it took 19.7 to 22.4 s of RTL
+- The top bench has not been timed on an idle machine. Beside other runs it took 19.3 to 22.4 s of RTL
   simulation, and 36.8 to 40.4 s under the heavier load of the fourth and fifth passes, against 40 s.
 - Mutant survivors, in [runs/mutants.rst](runs/mutants.rst): top 13, 100 and 102; band 12, 24 and 25 of the whole
   draw and 91 and 105 of the control draw by the design's own bench alone, which binds at a release (the band
@@ -114,9 +127,6 @@ Open, in the order we will take them:
   `flow/lib/global_route_top.tcl`), and the band's global routing removes them outside the incremental route.
 - The reference balance at the tree stage (`flow/lib/ref_balance.tcl`) still delays the bands' `ref_clk` pins
   to the top's core registers; the ECO undoes part of it on the routed top.
-- The top's own abstract (LEF and a Liberty view a corner) is not written yet; `make` builds the top's GDS,
-  netlist and SPEF only. In `func` its sample and flow lanes are timed against the PLL's clock, which leaves
-  the top as the forwarded `core_clk_out`, so a Liberty view of that mode needs its arcs related to that port.
 
 ## Building and testing
 
@@ -134,8 +144,9 @@ through placement (stopping on an unconstrained endpoint, a constraint that matc
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
 netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets.
 
-`make band-final band-abstract top-final` builds the band from its RTL to GDS and its views, then the top
-with four copies of the band's abstract. Every stage saves a database under `build/` and is redone when the
+`make band-final band-abstract top-final top-abstract` builds the band from its RTL to GDS and its views, then
+the top with four copies of the band's abstract, and its own views. `make handoff` builds them and gathers
+the hand-off views under `build/handoff`. Every stage saves a database under `build/` and is redone when the
 content of its inputs changes. `make signoff` rebuilds every level to GDS, runs `signoff run` whole on each,
 then the project's own checks (`four-state`, `scan-shift-final`, `keepout-final`, `targets-final`,
 `flat-timing`, `clock-tree`), and writes each verdict to `build/signoff/summary.txt`; it fails unless every
