@@ -350,5 +350,13 @@ database, and its sign-off ran again. The top's ECO gave 18 clock buffers::
        PLL's views and the constraints
 
 The first run was stopped while it ran ``flat-timing`` on the top of ``8409824``, so that top has no flat or
-clock-tree result. ``signoff lock`` passes in the working tree. The release bars were not run on these
-results.
+clock-tree result. ``signoff lock`` passes in the working tree.
+
+The results were copied into the working tree's ``build/``, and the release bars ran there whole, side by side,
+each with its own ``--out``:
+
+- ``signoff run signoff/ecf_band.toml --release -j 5``: ``SIGNOFF PASS ecf_band: 29 passed; not applicable:
+  frozen, rebuilt, levels, goals, faults``, lock included. The design's own bench alone covers 98.3% of lines
+  and 96.2% of branches, and catches 90% of both mutant draws.
+- ``signoff run signoff/ecf_top.toml --release -j 6``: ``SIGNOFF PASS ecf_top: 31 passed; not applicable:
+  frozen, rebuilt, faults``, levels included; ``rtl_simulation_s`` 20.1 s beside the band's run.

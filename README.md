@@ -48,7 +48,7 @@ flat timing across the two levels included, in every mode at both corners
 | static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VSS 0.652 mV (0.054%), VDD 0.562 mV (0.047%); top VSS 0.742 mV (0.062%), VDD 0.702 mV (0.059%), `VDDA` 0.236 mV (0.020%) | sign-off runs; `make keepout-final` (PASS), [runs/pll_keepout.rst](runs/pll_keepout.rst); top c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst) |
 | power | (reported) | band 39.43 mW in the workload; top 189.2 mW (with each band's own run) | sign-off runs, top c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst) |
 | DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,046 instances), 0 antenna nets, 0 router violations. Top: 0 DRC markers (590 rules of the main deck; each band as its own run), LVS clean with the PLL as a black box (139,781 instances), 0 antenna nets, 0 router violations. The kit's antenna deck without the credit for diodes joined only on a higher metal finds two nets inside the band at ratios of 200.6 and 202.3 against 200, and none at the top (fifth-pass GDS) | band and top: c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst); [runs/handoff_views.rst](runs/handoff_views.rst) |
-| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF PASS (28 checks passed in the clone, which has no lock; 29 with lock in the fifth pass). Top SIGNOFF PASS, 30 checks passed (every slack item, clocks, levels, drc, lvs, ir, record). Flat: passes (`make flat-timing`, every mode and corner; `make clock-tree` passes); every port budget met, the smallest margin `cov_data` 0.143 ns (slow). `signoff lock` passes in the working tree | c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst), [runs/flat_timing.rst](runs/flat_timing.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF PASS (28 checks passed in the clone, which has no lock; 29 with lock in the fifth pass). Top SIGNOFF PASS, 30 checks passed (every slack item, clocks, levels, drc, lvs, ir, record). Flat: passes (`make flat-timing`, every mode and corner; `make clock-tree` passes); every port budget met, the smallest margin `cov_data` 0.143 ns (slow). `signoff lock` passes in the working tree, and `--release` passes at both levels (band 29 checks, top 31) | c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst), [runs/flat_timing.rst](runs/flat_timing.rst) |
 
 ## Status
 
@@ -65,8 +65,8 @@ shift, PLL keep-out with `VDDA` IR, utilization, flat timing and clock trees).
 changes, gave SIGNOFF PASS at both levels, PASS for every own check and built the hand-off views
 ([runs/make_signoff.rst](runs/make_signoff.rst)). By the exit criteria of the specification this run signs the
 design off. The run before, from a clean clone of de7e2cc (the fifth pass's design), had passed every line in one
-go, and the release bars (`signoff run --release`) passed at both levels on its results. They were not run
-again on the run of c265bc7.
+go. The release bars (`signoff run --release`, lock included) pass at both levels on the results of c265bc7,
+copied into the working tree (band 29 checks, top 31).
 
 **RTL freeze** was declared at commit d8089e4. Since then two RTL changes were made, each with its reason:
 the solver's `code_bits` became a packed array (commit 79a416d), because the rtl check could not pair the 735
@@ -94,7 +94,6 @@ byte for byte.
 
 Open, in the order we will take them:
 
-- `signoff run --release` has not been run on the results of c265bc7 (it passed on those of de7e2cc).
 - The top's hold margin is +0.024 ns at the fast corner (`u_solver/hold_y[0]_reg` to a `g_stage[14]` register
   behind an ECO clock buffer), against +0.051 ns in the fifth pass.
 - Some leaf buffers of the solver pipeline's gated clocks (stages 11 to 14) stand up to 1 mm from their
