@@ -31,7 +31,7 @@ flat timing across the two levels included, in every mode at both corners
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.067 ns in `func`, +0.074 ns in `bypass` and `shift`; +0.588 ns or more at the typical corner, +0.804 or more at the fast. Top: +0.190 ns in `func` (TNS 0), +2.368 typical, +3.296 fast; `bypass` and `shift` +12.329 or more. Flat (both levels, `make flat-timing`): +0.067 ns in `func` (inside a band copy), met in every mode and corner (TNS 0) | c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst) |
+| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.067 ns in `func`, +0.074 ns in `bypass` and `shift`; +0.556 ns at the typical corner and +0.794 ns at the fast, every mode. Top: +0.190 ns in `func` (TNS 0), +2.368 typical, +3.296 fast; `bypass` and `shift` +12.329 or more. Flat (both levels, `make flat-timing`): +0.067 ns in `func` (inside a band copy), met in every mode and corner (TNS 0) | c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst) |
 | hold | 50 ps uncertainty at every corner | band: +0.025 ns (fast), +0.089 (typical), +0.181 (slow), every mode. Top: +0.024 ns (fast), +0.108 (typical), +0.181 (slow), every mode. Flat: +0.024 ns (fast, every mode, at the top's solver), +0.130 (slow `bypass` and `shift`, a band's core-to-ring synchronizer), +0.181 (slow `func`) | same run |
 | throughput | one pixel per 8 to 10 cycles per band; goal at least 46.0 Mpixel/s | 46.009 Mpixel/s at 10 cycles per pixel (goal passes in the top's run) | band and top sign-off runs, bench `workload` |
 | solver latency | at most 448 cycles per band | 436 cycles | same |
