@@ -30,3 +30,9 @@ set eco_input_hold_margin {
 set eco_mode_input_hold_margin {
   {ref_clk {samp*_valid samp*_data[*] flow*_ready ring_in_valid ring_in_data[*] scan_in[*]} 0.5}
 }
+
+# A second round repairs on the first round's extraction. The resizer times the nets that a round changes
+# without wires (EST-0027), so in the run of commit c265bc7 the first round's clock-slew buffers came out
+# 0.33 ns later at the fast corner than it had seen, and hold stood at +0.024 ns behind them. A trial second
+# round on a copy of that result inserted 8 hold buffers and timed +0.050 ns of hold and +0.190 ns of setup.
+set eco_rounds 2

@@ -10,10 +10,13 @@ if {[file exists flow/$block/eco.tcl]} {
 # from -0.069 to -1.234 ns. The stage keeps the best database of the rounds, the routed input included,
 # and stops once a round makes things worse. The score is the worse of setup slack (slow corner) and hold
 # slack (fast corner) under the flow's constraints.
-# One round: on the second-pass top a second round stopped in the resizer (RSZ-0074, no tree from the
-# global routes for a net that the first round had rerouted), and a first round with the wire RC scaled
-# to the corners and 0.3 ns of setup margin routed worse (-0.570 ns, TNS -50 ns) than this one (-0.499 ns).
-set eco_rounds 1
+# One round unless the level asks for more (eco_rounds): on the second-pass top a second round stopped in
+# the resizer (RSZ-0074, no tree from the global routes for a net that the first round had rerouted), and a
+# first round with the wire RC scaled to the corners and 0.3 ns of setup margin routed worse (-0.570 ns,
+# TNS -50 ns) than this one (-0.499 ns).
+if {![info exists eco_rounds]} {
+  set eco_rounds 1
+}
 file mkdir $build_dir/eco
 
 # Round 0 is the routed database with the scan buffers' names that the SPEF reader can match.

@@ -153,7 +153,9 @@ dict for {net pins} $far_pins {
 }
 
 # BLOCK PINS (flow/lib/block_eco.tcl), where the level's settings ask for them
-if {[info exists eco_ref_pin_offset]} {
+# The bands' reference pins move in the first round only, so that a later round keeps the clocks that the
+# first one set and repairs against them.
+if {[info exists eco_ref_pin_offset] && $eco_name eq "r0"} {
   puts "eco: [eco_align_ref_pins $eco_ref_pin_offset] reference balance cells removed"
 }
 if {[info exists eco_block_output_load]} {
