@@ -83,7 +83,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
 ci-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/$*
 
 ci-early: ci-band-gpl top-synth
 	signoff run signoff/ecf_band.toml --early $(BAND)/3_1_place_gpl.odb --out $(CI_OUT)/ecf_band.early

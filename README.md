@@ -138,7 +138,7 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,mutants` at both levels, the band's flow
+It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the band's flow
 through placement (stopping on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
 netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets.
