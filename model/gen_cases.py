@@ -60,6 +60,9 @@ def cases():
     yield ("config_a", 7, 2, 12, shared)
     yield ("config_b", 6, 1, 9, prefix(shared, 12))
 
+    # the same scene as one frame, so that every line buffer holds a center twice
+    yield ("long_frame", 14, 2, 12, shared)
+
 
 def write_words(path, words, digits):
     lines = [HEADER] + [f"{word:0{digits}x}" for word in words]

@@ -544,6 +544,10 @@ module ecf_top_tb;
     rate = real'(pixels) * 1000.0 / (last - origin);
     note($sformatf("workload: %0d pixels in %0.3f ns after the first window", pixels, last - origin));
     $display("FIGURE pixel_rate_mpps %0.3f", rate);
+
+    // The sign-off's power window
+    $display("FIGURE rate_start_ns %0.3f", origin);
+    $display("FIGURE rate_end_ns %0.3f", last);
   endtask
 
   task automatic count_after(input real times [$], input real origin, inout longint pixels, inout real last);
@@ -1408,8 +1412,8 @@ module ecf_top_tb;
 
   // RUN 1 AFTER THE MEASUREMENT
   // The sign-off of ecf_band runs this bench's workload run alone, so once the rate is measured, the same run
-  // restarts the core at LINES = 69 into config_a's first frame with gaps and a flow stall, reads the counters
-  // across long core resets, and checks the lanes in test_mode.
+  // restarts the core at LINES = 69 into a frame of 14 lines with gaps and flow stalls, reads the counters across
+  // long core resets, and checks the lanes in test_mode.
   localparam int LONG_RESET_CYCLES = 24;     // ref_clk cycles, beyond the 16 by which a counter read may lag
   localparam int LINES_WIDE        = 69;     // bit 6 set, and no run completes such a frame
 
@@ -1424,20 +1428,26 @@ module ecf_top_tb;
     reg_rank  = 3;
     counters_across_reset("workload long reset", 1'b0);
 
-    // Every window of config_a's first frame lies in the core's first frame of 69 lines. Band 0's flow lane stops
-    // after word 200 of center 2 until line 6 has reached that pixel in center 2's buffer, where it must wait.
-    load_case("config_a");
+    // Every window of long_frame lies in the core's first frame of 69 lines. Band 0's flow lane stops in centers 2,
+    // 3 and 9 until lines 6, 7 and 13 have reached the stalled pixel in the center's buffer, where they must wait.
+    // Center 9 is the second center in buffer 1 since the reset, so its stall shows whether the release of center 5
+    // left that buffer's interlock armed again.
+    load_case("long_frame");
     traffic(frame_beats(), 25, 1, 80, 0);
     u_lane0.stall_word.push_back(200);
     u_lane0.stall_length.push_back(6000);
+    u_lane0.stall_word.push_back(PIXELS_PER_LINE + 100);
+    u_lane0.stall_length.push_back(3000);
+    u_lane0.stall_word.push_back(7 * PIXELS_PER_LINE + 100);
+    u_lane0.stall_length.push_back(3000);
     check_case_fits();
     finish_traffic("workload LINES 69", 2.0);
     if (u_lane0.stall_word.size() != 0)
-      fail("workload LINES 69: the planned stall of flow lane 0 did not happen");
+      fail("workload LINES 69: a planned stall of flow lane 0 did not happen");
     check_counters("workload LINES 69", 1'b0);
     read_value(1, BAND_STALLS, value);
     if (value == 0)
-      fail("workload LINES 69: band 0 STALLS 0, although line 6 had to wait for the stalled projection");
+      fail("workload LINES 69: band 0 STALLS 0, although lines 6, 7 and 13 had to wait for the stalled projection");
     for (int node = 1; node <= LANES; node++) begin
       u_ring.expect_read(node, BAND_LINES, 16'(LINES_WIDE), 1'b1);
       u_ring.expect_read(node, BAND_RANK, 16'h0003, 1'b1);
