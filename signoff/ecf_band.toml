@@ -10,6 +10,13 @@ synth = "build/ecf_band/1_synth.v"
 odb = "$layout"
 gds = "build/ecf_band/6_final.gds"
 
+# POWER
+# The workload's sustained part, from the first window to the last pixel that the rate counts. The run goes
+# on after it with resets, stalls and test_mode, which would dilute the activity.
+[power]
+from_ns = "rate_start_ns"
+to_ns = "rate_end_ns"
+
 # MODES
 [[mode]]
 name = "func"

@@ -13,6 +13,13 @@ synth = "$top/1_synth.v"
 odb = "$layout"
 gds = "$top/6_final.gds"
 
+# POWER
+# The workload's sustained part, from the first window to the last pixel that the rate counts. The run goes
+# on after it with resets, stalls and test_mode, which would dilute the activity.
+[power]
+from_ns = "rate_start_ns"
+to_ns = "rate_end_ns"
+
 # DECKS
 # The top's GDS holds the four bands' layouts, some 11.5 mm2 in all. The main rules run on all of it; the
 # extra rules, which took 75 minutes on one band alone, are left out as at a release, and each band's own run
