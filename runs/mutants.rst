@@ -98,6 +98,42 @@ handshake runs the same way in all four bands, so the two long resets of ``workl
 first one catches it in the final bench. Before the ``RANK`` write was added, which moved both resets, the
 second one did, and with the resets moved by 0 to 6 ``ref_clk`` cycles five of seven placements were caught.
 
+Band mutants 24 and 25 in the workload run
+------------------------------------------
+
+Both survivors change the line buffer's ``read_done`` flags, which let line c+4 overwrite pixels 0 to 254 of a
+pending center once projection has read them. Neither loses or adds a word, since pixel 255 stays behind the
+pending flag. They give wrong flow words only when a flow stall holds a projection back until line c+4 has
+caught up with it.
+
+- 24 (``read_done[3]`` inverted in the ``and``): every release of buffers 0 to 2 toggles ``read_done[3]``, so a
+  center in buffer 3 can start its projection with the flag already set, and line c+4 then overwrites pixels
+  that projection has not read.
+- 25 (the release never clears ``read_done[1]``): the flag that center 5 sets stays set until the core reset,
+  so the second center in buffer 1 after a reset (center 9) has no interlock per pixel.
+
+The part of ``workload`` after the measurement ran ``config_a``'s first frame, which holds centers 2 to 4 only,
+so line 7 never got ahead of center 3 and buffer 1 never held a second center. It now runs the same scene as one
+frame of 14 lines (``long_frame``, written by ``model/gen_cases.py``; its first 768 flow words per lane are
+``config_a``'s) and stops band 0's flow lane for 3,000 cycles after word 100 of centers 3 and 9 as well as for
+6,000 cycles after word 200 of center 2. Each mutant was applied by hand to a copy of the RTL. With the old bench
+all twelve runs passed on both. With the new one only ``workload`` fails, and it passes on the real RTL::
+
+    mutant 24: center 3, flow word 364 (pixel 108): 0001 read, 0002 expected
+    mutant 25: center 9, flow word 1900 (pixel 108): 0000 read, 0001 expected
+
+``signoff run signoff/ecf_band.toml --only mutants`` then reports::
+
+    note: all: 96.7% by the design's own bench alone, which is what binds at a release
+    note: survivor 12 (all): rtl/ecf_sync.sv:15: u_ring.u_request_sync.sync_stage2 is never reset
+    note: control: set aside by rule, without proof, and redrawn: 103. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+    note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+The top's draw is unchanged (29 of 30, 18 of 20, survivors 13, 100 and 102). Coverage with the new run is
+99.9% of lines and 99.7% of branches at the band, 99.3% and 97.8% at the top. The workload run grew from 880 us
+to 1,087 us of simulated time, and its measurement, which ends before these steps, still gives 46.009
+Mpixel/s.
+
 Survivors that no test at the ports can show
 --------------------------------------------
 
@@ -151,13 +187,14 @@ The first pair ran the changed bench before the ``RANK`` write and its eight rea
 The unchanged runs differ by up to 4.8 s between the two benches of one pair (``reset_min``, 6.8 s and
 11.6 s), so the sums say little. The workload run grew from 595 us to 874 us of simulated time, which at its
 own speed is about 1.6 s. Against the 30.8 s that the committed bench reported in its earlier sign-off run,
-that gives about 32.4 s. We did not get a measurement on an idle machine.
+that gives about 32.4 s.
+
+On an idle machine, ``signoff run signoff/ecf_top.toml --only bench`` on commit ``c77f55b`` gave
+``rtl_simulation_s`` 22.8 s, the ``workload`` run 4.4 s of it and ``r3_config`` the longest at 4.8 s. The bench
+with the longer run after the measurement gave 17.7, 23.5 and 22.5 s in three runs beside other jobs, against
+18.9, 22.0 and 20.8 s for the bench before it in the same conditions.
 
 Open points
 -----------
 
-- Band mutants 24 and 25 (``read_done``) still need the band testbench. They show only when a center in buffer 1
-  or 3 is overwritten during its projection, which takes more lines than the workload run can spare.
-- The power activity of the workload run now includes the stretch after the measurement. A ``[power]`` window
-  ending at the rate report would keep it to the sustained part.
 - Band 1 is caught by the workload run only in the handshake phase that this bench happens to meet.
