@@ -272,7 +272,7 @@ $(TOP)/abstract/ecf_top.lef: $(TOP)/abstract/ecf_top_slow.lib
 
 # HAND-OFF
 # GDS, LEF, a Liberty view and a SPEF a corner, and the final netlist of each level, the PLL's views and the
-# constraints, gathered under build/handoff.
+# constraints, gathered under build/handoff. Each Liberty view gets the level's recorded workload power.
 HANDOFF := build/handoff
 
 .PHONY: handoff
@@ -283,8 +283,12 @@ handoff: band-final band-abstract top-final top-abstract
 	  dir=$${level%%:*}; name=$${level##*:}; \
 	  cp $$dir/6_final.gds $(HANDOFF)/$$name/$$name.gds; \
 	  cp $$dir/6_final.v $(HANDOFF)/$$name/$$name.v; \
-	  cp $$dir/abstract/$$name.lef $$dir/abstract/$${name}_*.lib $(HANDOFF)/$$name/; \
-	  for corner in slow fast typ; do cp $$dir/6_final.$$corner.spef $(HANDOFF)/$$name/$${name}_$$corner.spef; done; \
+	  cp $$dir/abstract/$$name.lef $(HANDOFF)/$$name/; \
+	  for corner in slow fast typ; do \
+	    flow/bin/view_power.py $$dir/abstract/$${name}_$$corner.lib $(HANDOFF)/$$name/$${name}_$$corner.lib \
+	      $$name runs/signoff.csv || exit 1; \
+	    cp $$dir/6_final.$$corner.spef $(HANDOFF)/$$name/$${name}_$$corner.spef; \
+	  done; \
 	done
 	@cp views/ecf_pll/* $(HANDOFF)/ecf_pll/
 	@cp sdc/*.sdc $(HANDOFF)/sdc/

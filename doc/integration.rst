@@ -61,6 +61,11 @@ the extraction with that corner's capacitance scale, as sign-off reads it.
 The top's Liberty view is written with ``ref_clk`` running the core through the clock mux, because the PLL's
 clock starts inside the block. Every lane arc therefore counts from ``ref_clk``, and ``core_clk_out`` has a
 plain arc from ``ref_clk``, which holds in ``bypass`` and ``shift``. In ``func`` the chip creates the PLL's clock
-on ``core_clk_out`` and times the lanes by their budgets against it, as above. The view carries no power.
+on ``core_clk_out`` and times the lanes by their budgets against it, as above.
+
+Each hand-off Liberty view states its level's workload power from sign-off (``runs/signoff.csv``, the typical
+corner over the measured part of the workload run) as ``cell_leakage_power``, the same figure at every corner.
+The top's figure contains the four bands and the PLL's 4.8 mW on ``VDDA``. The views that sign-off reads carry
+no power, since sign-off draws each band copy's power from the band's own run.
 
 Both levels are signed off (see the README for the run).

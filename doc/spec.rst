@@ -344,5 +344,6 @@ Power
      - ``VDDA`` alone on TopMetal2 straps from the south edge
 
 The 3% static IR limit per digital rail is shared out as 1.5% in the band and 1.5% at the top, because the
-drops of the two levels add. The top's IR analysis must draw the bands' own current, so the band's Liberty
-view carries its workload power on its supply pins, as the PLL's carries its 4 mA on ``VDDA``.
+drops of the two levels add. The top's IR analysis must draw the bands' own current. Sign-off takes each band
+copy's power from the band's own run, and the hand-off Liberty views of both levels state the level's
+workload power as a static draw, as the PLL's view states its 4 mA on ``VDDA``.
