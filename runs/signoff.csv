@@ -1,6 +1,8 @@
 name,figure,value
 ecf_band,bench_eig_wait_max_cycles,1823
 ecf_band,bench_pixel_rate_mpps,46.009
+ecf_band,bench_rate_end_ns,542999
+ecf_band,bench_rate_start_ns,120123
 ecf_band,bench_solve_max_cycles,436
 ecf_band,cell_area_um2,901027
 ecf_band,core_area_um2,2.39783e+06
@@ -10,13 +12,15 @@ ecf_band,exceptions,16
 ecf_band,hold_slack_ns,0.024916
 ecf_band,max_delays_ns,48.695
 ecf_band,period_ns,40
-ecf_band,power_mw,39.4337
+ecf_band,power_mw,46.2827
 ecf_band,setup_slack_ns,0.066962
 ecf_band,synth_cells,40138
 ecf_band,timed_endpoints,39861
 ecf_band,wire_length_um,2.47954e+06
 ecf_top,bench_eig_wait_max_cycles,1823
 ecf_top,bench_pixel_rate_mpps,46.009
+ecf_top,bench_rate_end_ns,542999
+ecf_top,bench_rate_start_ns,120123
 ecf_top,bench_solve_max_cycles,436
 ecf_top,cell_area_um2,808858
 ecf_top,core_area_um2,1.15255e+07
@@ -26,7 +30,7 @@ ecf_top,exceptions,25
 ecf_top,hold_slack_ns,0.051029
 ecf_top,max_delays_ns,48.695
 ecf_top,period_ns,40
-ecf_top,power_mw,189.297
+ecf_top,power_mw,219.541
 ecf_top,setup_slack_ns,0.053983
 ecf_top,synth_cells,48051
 ecf_top,timed_endpoints,28665
