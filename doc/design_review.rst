@@ -150,7 +150,7 @@ Status of the covering tests
        from the end of the first PLL reset on.
    * - R7
      - ``signoff run`` times ``shift`` at both levels with the scan ports' 20 ns budgets and passes (band setup
-       +0.074 ns, top +12.329 ns, hold +0.025 and +0.024 ns at the fast corner).
+       +0.074 ns, top +12.329 ns, hold +0.025 and +0.031 ns at the fast corner).
    * - R8
      - The scan shift simulation passes through every chain of the placed netlists (band chains of 3,073, chip
        chains of 3,622 to 3,625 flops, 0.1% spread) and of the routed band (3,073 and 3,073).
@@ -159,9 +159,10 @@ Status of the covering tests
    * - R10
      - The routed band is at 53.2% against 50 to 54% (``make targets-final``), sign-off's figure 64.7%.
    * - R13
-     - Sign-off's IR at the top draws each band's power from the band's own run (39.43 mW in the workload), and
-       the top's total of 189.2 mW includes the four bands. The band's Liberty view carries no power of its own.
-       The top drops 0.702 mV on ``VDD`` and 0.742 mV on ``VSS``, the band 0.562 mV and 0.652 mV.
+     - Sign-off's IR at the top draws each band's power from the band's own run (46.28 mW over the measured
+       part of the workload), and the top's total of 219.54 mW includes the four bands. The Liberty views that
+       sign-off reads carry no power, and the hand-off views state each level's workload power as a static
+       draw. The top drops 0.715 mV on ``VDD`` and 0.756 mV on ``VSS``, the band 0.574 mV and 0.671 mV.
    * - R14
      - Bench run ``stalls`` with random ``flow_ready`` passes; ``flow_ready`` and ``cov_ready`` have a 3.0 ns
        budget inside the band.

@@ -360,3 +360,116 @@ each with its own ``--out``:
   and 96.2% of branches, and catches 90% of both mutant draws.
 - ``signoff run signoff/ecf_top.toml --release -j 6``: ``SIGNOFF PASS ecf_top: 31 passed; not applicable:
   frozen, rebuilt, faults``, levels included; ``rtl_simulation_s`` 20.1 s beside the band's run.
+
+The same run, resumed at commit ``308f88f``: a second ECO round and the workload's power window
+----------------------------------------------------------------------------------------------
+
+The top of ``c265bc7`` held +0.024 ns of hold at the fast corner from ``u_solver/hold_y[0]_reg`` to
+``g_stage[14].u_stage.out_tag[0]_reg``, whose clock comes through one of the ECO's clock-slew buffers. That
+buffer stands with its four registers near y = 1,890 um, 700 um from the leaf buffer that feeds it, and sign-off
+put 0.398 ns on the buffer's stage at the fast corner, most of it the long input wire. The round's log shows why
+its own hold repair did not see it::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0046] Found 199 endpoints with hold violations.
+
+The round times every net on the extraction, but a net that it changes gets no wire at all. With the 0.30 ns
+of extra hold uncertainty that the top gives these clock pins, the repair ended at +0.05 ns on its own view and
+the extraction after routing read +0.024 ns, so the wire was worth about 0.33 ns. Estimating the changed nets on
+placement beside the extraction is refused by the tool (``EST-0104 inconsistent parasitics state`` at the first
+``insert_buffer``). A second round on the first one's extraction sees the routed wires, so the top now runs two
+rounds (commit ``045c040``), and the bands' reference pins move in the first round only. A trial second round on
+a copy of the first round's result inserted 8 hold buffers and read +0.050 ns of hold at +0.190 ns of setup on
+the flow's extraction, with 0 routing violations.
+
+The cause of the far clock buffers is in the tree. The solver pipeline's stages 9 to 15 each put a few
+registers far from the rest of the stage (stage 14's ``out_tag`` registers near y = 1,850 um, the others near
+y = 2,850 to 3,100 um), and the builder's leaf nets for those gated clocks span up to 1.25 mm (found on the
+database after the tree, ``4_1_cts.odb``). We have not changed the tree.
+
+The same commit range also changed sign-off's inputs. The workload run after the measurement now runs a frame
+of 14 lines with two more flow stalls, so that the design's own bench catches band mutants 24 and 25
+([mutants.rst](mutants.rst)), and both configurations count power over the measured part of the workload only
+(``rate_start_ns`` to ``rate_end_ns``, which the run prints). The recorded power rose to 46.283 mW for the band
+and 219.541 mW for the top, renewed with ``--only bench,power --record`` (band on its unchanged layout, top on
+the two-round ECO), and the band's whole run with these rows passed with record 20 of 20 before the resume.
+
+The folder was resumed twice: at ``045c040`` for the stages (the band's ECO wrote the same database and
+nothing after it ran again; the top's ECO took 1,800 s for both rounds), then at ``308f88f`` for ``make
+signoff``::
+
+    r1: setup WNS 0.190 ns, TNS 0.000 ns; hold 0.024 ns
+    eco: r1 changed the clock pins of the blocks and is kept over r0
+    r2: setup WNS 0.190 ns, TNS 0.000 ns; hold 0.050 ns
+    eco: r2 kept
+
+The second round buffered 8 band outputs whose load had grown to 20.4 to 21.6 fF behind the first round's
+cells, inserted 8 hold buffers and rerouted 32 nets, with 0 routing violations and no antenna round.
+
+.. list-table:: The top before and after the second round (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - ``c265bc7``
+     - ``308f88f``
+   * - setup, slow ``func``
+     - +0.190 ns
+     - +0.190 ns
+   * - hold, fast ``func``
+     - +0.024 ns
+     - +0.050 ns
+   * - hold, fast ``bypass`` and ``shift``
+     - +0.024 ns
+     - +0.031 ns (``u_ring_head/solve_hold[5]_reg`` to ``solve_max_ref[5]_reg``)
+   * - cells, area
+     - 53,532, 821,306 um2
+     - 53,548, 821,611 um2
+   * - power (measured part of the workload)
+     - 189.2 mW (whole run)
+     - 219.5 mW
+   * - IR ``VSS``, ``VDD``, ``VDDA``
+     - 0.742, 0.702, 0.236 mV
+     - 0.756, 0.715, 0.236 mV
+
+``build/signoff/summary.txt`` of the resumed run, and ``make signoff`` exited 0::
+
+    ecf_band PASS
+    ecf_top PASS
+    four-state PASS
+    scan-shift-final PASS
+    keepout-final PASS
+    targets-final PASS
+    flat-timing PASS
+    clock-tree PASS
+    handoff PASS
+
+.. list-table:: What each line rests on, at ``308f88f``
+   :header-rows: 1
+
+   * - step
+     - figures
+   * - ``ecf_band``
+     - ``SIGNOFF PASS ecf_band: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults``.
+       Setup +0.067 ns, hold +0.025 ns, 46.28 mW, IR 0.671 mV on ``VSS`` and 0.574 mV on ``VDD``; coverage
+       99.88% and 99.73%; mutants 29 of 30 and 18 of 20, as many by the workload run alone
+   * - ``ecf_top``
+     - ``SIGNOFF PASS ecf_top: 30 passed; not applicable: lock, frozen, rebuilt, faults``, record 20 of 20.
+       Setup +0.190 ns (``func``, slow), +12.329 ns (``bypass`` and ``shift``); hold +0.050 ns (fast ``func``),
+       +0.031 ns (fast ``bypass`` and ``shift``), +0.108 ns (typical), +0.181 ns (slow); clock slew at most
+       0.122 ns at the typical corner; 53,548 cells, 821,611 um2; 219.54 mW; IR 0.715 mV on ``VDD``, 0.756 mV
+       on ``VSS``, 0.236 mV on ``VDDA``; 0 DRC markers, LVS clean (139,778 instances); ``rtl_simulation_s``
+       22.1 s beside the band's run
+   * - ``four-state``, ``scan-shift-final``, ``keepout-final``, ``targets-final``
+     - as at ``c265bc7``: no unknown control output, 8 chip chains of 3,622 to 3,625 flops, no cell in the
+       keep-out and ``VDDA`` 0.236 mV, band utilization 53.2%
+   * - ``flat-timing``
+     - every mode at both corners, TNS 0; setup +0.067 ns (slow ``func``, inside ``u_band3``), +12.712 ns
+       (``bypass`` and ``shift``); hold +0.025 ns (fast, every mode, inside a band's ``u_project``), +0.130 ns
+       (slow ``bypass`` and ``shift``), +0.181 ns (slow ``func``); every port budget met, the smallest margin
+       ``cov_data`` 0.143 ns (slow)
+   * - ``clock-tree``
+     - unchanged: the top's core registers 0.898 ns (slow) and 0.400 ns (fast) behind ``core_clk_out``, the
+       bands' registers 0.146 to 0.756 ns and 0.105 to 0.377 ns
+   * - ``handoff``
+     - as before, and each Liberty view now states its level's recorded power (46.283 mW for the band,
+       219.541 mW for the top) as ``cell_leakage_power``

@@ -26,3 +26,5 @@ release_de7e2cc_top,de7e2cc,ecf_top make signoff PASS,0.044,0.000,0.051,0,0,8180
 release_8409824_top,8409824,ecf_top make signoff FAIL on clocks and record,0.192,0.000,0.000,0,0,820553
 release_c265bc7_band,c265bc7,ecf_band make signoff PASS,0.067,0.000,0.025,0,0,901027
 release_c265bc7_top,c265bc7,ecf_top make signoff PASS,0.190,0.000,0.024,0,0,821306
+release_308f88f_band,308f88f,ecf_band make signoff PASS,0.067,0.000,0.025,0,0,901027
+release_308f88f_top,308f88f,ecf_top make signoff PASS,0.190,0.000,0.031,0,0,821611
