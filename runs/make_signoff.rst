@@ -473,3 +473,12 @@ cells, inserted 8 hold buffers and rerouted 32 nets, with 0 routing violations a
    * - ``handoff``
      - as before, and each Liberty view now states its level's recorded power (46.283 mW for the band,
        219.541 mW for the top) as ``cell_leakage_power``
+
+The results were copied into the working tree's ``build/``, and the release bars ran there whole, side by side,
+each with its own ``--out``:
+
+- ``signoff run signoff/ecf_band.toml --release -j 5``: ``SIGNOFF PASS ecf_band: 29 passed; not applicable:
+  frozen, rebuilt, levels, goals, faults``, lock included (the kit's extra rules are left out at a release of
+  this size, and the band's own run passed them).
+- ``signoff run signoff/ecf_top.toml --release -j 6``: ``SIGNOFF PASS ecf_top: 31 passed; not applicable:
+  frozen, rebuilt, faults``, levels included; ``rtl_simulation_s`` 22.2 s beside the band's run.

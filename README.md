@@ -48,7 +48,7 @@ is empty, and every own check passes, flat timing across the two levels included
 | static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VSS 0.671 mV (0.056%), VDD 0.574 mV (0.048%); top VSS 0.756 mV (0.063%), VDD 0.715 mV (0.060%), `VDDA` 0.236 mV (0.020%) | sign-off runs of 308f88f; `make keepout-final` (PASS), [runs/pll_keepout.rst](runs/pll_keepout.rst), [runs/make_signoff.rst](runs/make_signoff.rst) |
 | power | (reported) | band 46.28 mW and top 219.54 mW (with each band's own run) over the measured part of the workload, typical corner; 39.43 and 189.2 mW over the whole run before 308f88f | sign-off runs of 308f88f, [runs/make_signoff.rst](runs/make_signoff.rst) |
 | DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,046 instances), 0 antenna nets, 0 router violations. Top: 0 DRC markers (590 rules of the main deck; each band as its own run), LVS clean with the PLL as a black box (139,778 instances), 0 antenna nets, 0 router violations. The kit's antenna deck without the credit for diodes joined only on a higher metal finds two nets inside the band at ratios of 200.6 and 202.3 against 200, and none at the top (fifth-pass GDS) | band and top: 308f88f, [runs/make_signoff.rst](runs/make_signoff.rst); [runs/handoff_views.rst](runs/handoff_views.rst) |
-| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF PASS (28 checks passed in the clone, which has no lock; 29 with lock in the fifth pass). Top SIGNOFF PASS, 30 checks passed (every slack item, clocks, levels, drc, lvs, ir, record). Flat: passes (`make flat-timing`, every mode and corner; `make clock-tree` passes); every port budget met, the smallest margin `cov_data` 0.143 ns (slow). `signoff lock` passes in the working tree, and `--release` passes at both levels (band 29 checks, top 31) | c265bc7, [runs/make_signoff.rst](runs/make_signoff.rst), [runs/flat_timing.rst](runs/flat_timing.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band SIGNOFF PASS (28 checks passed in the clone, which has no lock). Top SIGNOFF PASS, 30 checks passed (every slack item, clocks, levels, drc, lvs, ir, record). Flat: passes (`make flat-timing`, every mode and corner; `make clock-tree` passes); every port budget met, the smallest margin `cov_data` 0.143 ns (slow). `signoff lock` passes in the working tree, and `--release` passes at both levels (band 29 checks, top 31) | 308f88f, [runs/make_signoff.rst](runs/make_signoff.rst), [runs/flat_timing.rst](runs/flat_timing.rst) |
 
 ## Status
 
@@ -66,8 +66,8 @@ changes and at commit 308f88f after the second ECO round, the longer workload ru
 SIGNOFF PASS at both levels, PASS for every own check and built the hand-off views
 ([runs/make_signoff.rst](runs/make_signoff.rst)). By the exit criteria of the specification this run signs the
 design off. The run before, from a clean clone of de7e2cc (the fifth pass's design), had passed every line in one
-go. The release bars (`signoff run --release`, lock included) passed at both levels on the results of c265bc7,
-copied into the working tree (band 29 checks, top 31).
+go. The release bars (`signoff run --release`, lock included) pass at both levels on the results of 308f88f,
+copied into the working tree (band 29 checks, top 31), as they did on those of c265bc7.
 
 **RTL freeze** was declared at commit d8089e4. Since then two RTL changes were made, each with its reason:
 the solver's `code_bits` became a packed array (commit 79a416d), because the rtl check could not pair the 735
