@@ -1,6 +1,6 @@
 // One band partition of the eigen-clutter flow filter.
 module ecf_band #(
-  parameter int CYCLES_PER_PIXEL = 10
+  parameter int CYCLES_PER_PIXEL = 8
 ) (
   input  logic        core_clk,
   input  logic        ref_clk,

@@ -204,20 +204,12 @@ module ecf_ring_node (
   end
 
   // CONFIGURATION COPY
-  // The copy loads while the core sees the snapshot unfrozen, which covers its whole reset, because the
-  // synchronizer is held low by the core reset and the core reset by cfg_frozen. The snapshot is frozen for
-  // at least one core cycle before the last load. The copy has no reset of its own.
-  logic frozen_core;
-
-  ecf_sync u_frozen_sync (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .d     (cfg_frozen),
-    .q     (frozen_core)
-  );
-
+  // The copy loads while the band's synchronized core reset is asserted and holds from the first core edge
+  // after its release. That reset is released only after cfg_frozen has risen, so the snapshot is frozen for
+  // at least two core cycles before the last load, and a later ref_rst_n, which clears the snapshot, no
+  // longer reaches the copy. The copy has no reset of its own.
   always_ff @(posedge core_clk) begin
-    if (!frozen_core) begin
+    if (!core_rst_n) begin
       cfg_lines <= snapshot_lines;
       cfg_rank2 <= snapshot_rank2;
       cfg_flow_shift <= snapshot_flow_shift;

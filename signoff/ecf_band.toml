@@ -132,15 +132,14 @@ reason = "cfg_frozen holds the core reset synchronizer in reset until the ring d
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_cfg_sync.sync_stage2_reg", "u_ring.status_acknowledge_reg", "u_ring.status_request_reg",
-        "u_ring.core_running_reg"]
-reason = "cfg_frozen into the core domain, the status handshake toggles both ways and the core run flag into the ring domain"
+from = ["u_ring.status_acknowledge_reg", "u_ring.status_request_reg", "u_ring.core_running_reg"]
+reason = "the status handshake toggles both ways and the core run flag into the ring domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.snapshot_lines[*]_reg", "u_ring.snapshot_rank2_reg", "u_ring.snapshot_flow_shift[*]_reg"]
 to = ["u_ring.cfg_lines[*]_reg", "u_ring.cfg_rank2_reg", "u_ring.cfg_flow_shift[*]_reg"]
-reason = "the snapshot is frozen before the core copy stops loading, which follows cfg_frozen through its synchronizer"
+reason = "the copy loads only while the core reset synchronizer holds the core in reset; cfg_frozen, which freezes the snapshot, releases that synchronizer, so the snapshot is steady for at least one core cycle before the last load, and a ref_rst_n that clears the snapshot after the release no longer reaches the copy"
 
 [[crossing]]
 scheme = "qualified"

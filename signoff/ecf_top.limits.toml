@@ -53,4 +53,4 @@ load_ff = 20
 
 [[goal]]
 figure = "bench_pixel_rate_mpps"
-min = 46.0                     # four bands at 115 MHz and 10 cycles per pixel, the slowest accepted
+min = 57.5                     # four bands at 115 MHz and 8 cycles per pixel (requirement 3)
