@@ -268,6 +268,7 @@ the ring inputs have a budget of their own (see Band ports).
   does not implement). An addressed write takes ``DATA`` into the register in the cycle after beat 3 arrives.
 - A packet cut short by valid low before beat 3 is forwarded as received, with ``HOP`` decremented
   and ``ACK`` decided if beat 1 arrived, and read data substituted as far as it went, and writes nothing.
+  Cut after beat 0, the addressed node forwards ``ACK`` = 0.
 - A node served a read if the address is implemented, and a write if the register is writable and the
   write is allowed. An ignored write leaves the register unchanged.
 - The ring is reset by ``ref_rst_n``. Beats that arrive while a node is in reset are lost, and the node's
@@ -388,9 +389,10 @@ Configuration copy
 
 Each band keeps a snapshot of ``LINES``, ``RANK`` and ``FLOW_SHIFT`` in the ring domain. The snapshot loads
 from the registers in every ``ref_clk`` cycle while the band's synchronized ``cfg_rst_n`` is low, and holds
-otherwise. The core domain copies the snapshot in every core cycle while it is in reset, and holds its copy
-while it runs. The band's core reset is released only after its ring domain has seen ``cfg_rst_n`` high, so
-the snapshot is frozen before the core's last copy.
+otherwise. The core domain copies the snapshot at every core edge while its synchronized reset is asserted,
+the last time at the edge that releases it, and holds its copy while it runs. The band's core reset is
+released only after its ring domain has seen ``cfg_rst_n`` high, so the snapshot is frozen before the core's
+last copy. At the top, the bands' release edge is the ``core_clk_out`` edge at which ``core_rst_out_n`` rises.
 
 - A write to ``LINES``, ``RANK`` or ``FLOW_SHIFT`` takes effect at the end of the next ``core_rst_n`` pulse.
   A reset of the core domain by lock loss or ``ref_rst_n`` alone does not reload the snapshot.
@@ -417,6 +419,11 @@ Requests that meet
    * - configuration
      - write within 4 ``ref_clk`` cycles of the ``core_rst_n`` rising edge
      - free: the band applies the old or the new value
+   * - configuration copy
+     - ``ref_rst_n`` asserted before, at or after the core edge that releases the band's core reset (at the
+       top, the edge at which ``core_rst_out_n`` rises)
+     - before: the reset values. After: the written values, kept until the next ``core_rst_n`` pulse. At the
+       edge itself each bit of the copy takes its written or its reset value, so a field can hold neither
    * - divider registers
      - write while ``PLL_CTRL.RESET`` = 0
      - ignored, ``ACK`` = 0

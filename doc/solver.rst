@@ -79,7 +79,8 @@ every shift arithmetic (floor):
 - rotation term, only when u = v: x' gets -u (y >>> (i-1)) and y' gets +u (x >>> (i-1)), that is 2t times
   the other component,
 - diagonal term, from the table below,
-- in stage 16 only, a rounding constant per operation.
+- in stage 16 only, a rounding constant per operation (4 for TS and 16 for the operations on V, given
+  below). VP, VA and AP add no constant.
 
 .. list-table:: Diagonal term of stage i
    :header-rows: 1
@@ -374,9 +375,16 @@ the projectors onto span(v1, v2), each where the relative eigenvalue gap is at l
 
 The first row is the error of the arithmetic, about three LSBs of Q1.15. The second adds what three sweeps
 leave undone: the double-precision Jacobi with this order also ends at off-diagonal entries of 3.5e-4 of the
-largest diagonal on some matrices. V stays unitary within 2.2e-5 (bound 6e-5). For the rank-1 tissue window
-proportional to (1, 1, 0.8, 0.8) at full scale, v1 is (0.5522, 0.5522, 0.4417, 0.4417) up to a common phase,
-with residual 2.2e-5, and 4.9e-6 with a 30 degree bulk phase step between B-scans.
+largest diagonal on some matrices.
+
+The second row is what the random sample showed, not a bound on every matrix, because three sweeps leave
+some matrices above it. A matrix with eigenvalues 1, 0.26, 0.14 and 0 at scale 2^21 gives a v1 error of
+1.8e-3 against the exact eigenvector, and the same three sweeps in double precision give 1.8e-3 as well
+(``test_three_sweeps_can_exceed_the_sampled_error``).
+
+V stays unitary within 2.2e-5 (bound 6e-5). For the rank-1 tissue window proportional to (1, 1, 0.8, 0.8)
+at full scale, v1 is (0.5522, 0.5522, 0.4417, 0.4417) up to a common phase, with residual 2.2e-5, and 4.9e-6
+with a 30 degree bulk phase step between B-scans.
 
 Implementation figures
 ----------------------

@@ -122,6 +122,20 @@ def test_random_psd_ranks():
     assert worst["v12"] <= PROJECTOR_V12
 
 
+def test_three_sweeps_can_exceed_the_sampled_error():
+    # Eigenvalues 1, 0.26, 0.14 and 0 at scale 2^21: three sweeps leave v1 further from the exact eigenvector
+    # than the random sample's bound, and the same sweeps in double precision end there too.
+    words = [2097152, 1585366, 573577, 939121, -810935, -370100, -305331, 165358, -1038619, 594142, 126953,
+             -227414, 288736, -932411, 119191, -48710]
+    values, vectors = np.linalg.eigh(matrix_of(words))
+    assert (values[3] - values[2]) / values[3] >= GAP
+    v1, _ = solve(words)
+    e1 = vector_of(v1)
+    diagonal, v = double_jacobi(matrix_of(words))
+    assert residual(e1, vectors[:, 3]) > RESIDUAL_V1
+    assert residual(e1, v[:, np.argmax(diagonal)]) <= JACOBI_V1
+
+
 @pytest.mark.parametrize("phase", [0.0, 30.0])
 def test_tissue_window(phase):
     # The rank-1 window of tissue proportional to (1, 1, 0.8, 0.8) at full scale, where a
