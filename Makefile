@@ -50,7 +50,8 @@ VARIANT ?=
 # ECF_BAND
 BAND := $(if $(VARIANT),build/flow/variants/$(VARIANT),build/ecf_band)
 BAND_SETUP := flow/ecf_band/setup.tcl
-BAND_ENV := BLOCK=ecf_band BUILD_DIR=$(BAND) SDC=$(BAND_SDC) REMOVE_BUFFERS=$(REMOVE_BUFFERS)
+band_env = BLOCK=ecf_band BUILD_DIR=$(1) SDC=$(BAND_SDC) REMOVE_BUFFERS=$(REMOVE_BUFFERS)
+BAND_ENV := $(call band_env,$(BAND))
 BAND_INPUTS := $(LIB_TCL) $(SRAM_VIEWS) $(BAND_SETUP) $(BAND_SDC)
 
 # Cycles per pixel stays at the RTL's default unless CYCLES_PER_PIXEL is given.
@@ -73,9 +74,11 @@ band-cts: $(BAND)/4_cts.odb
 # constraint that matches nothing.
 ci-band-gpl: $(BAND)/3_1_place_gpl.odb
 
-# The whole CI set. The function runs and the band's flow go side by side.
+# The whole CI set. The function runs and the flow go side by side.
 CI_OUT := build/ci
 CI_JOBS := 6
+CI_BAND := $(CI_OUT)/ecf_band
+CI_TOP := $(CI_OUT)/ecf_top
 
 ci: ci-model ci-function-ecf_band ci-function-ecf_top ci-early ci-targets
 
@@ -85,13 +88,14 @@ ci-model:
 ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out $(CI_OUT)/$*
 
-ci-early: ci-band-gpl top-synth
+ci-early: ci-band-gpl ci-top-synth
 	signoff run signoff/ecf_band.toml --early $(BAND)/3_1_place_gpl.odb --out $(CI_OUT)/ecf_band.early
-	signoff run signoff/ecf_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/ecf_top.early
+	signoff run signoff/ecf_top.toml --early $(CI_TOP)/1_synth.v --out $(CI_OUT)/ecf_top.early
 
 # Halos are kept by the detailed placer, so the targets are held on the legal placement.
-ci-targets: band-place
+ci-targets: band-place ci-top-place
 	openroad -python -no_init -exit scripts/check_targets.py $(BAND)/3_place.odb --stage placed
+	openroad -python -no_init -exit scripts/check_top_targets.py $(CI_TOP)/3_place.odb
 
 $(BAND)/1_synth.sha: FORCE
 	@$(STAMP) $@ $(BAND_RTL) flow/yosys/synth.tcl -- "$(SYNTH_ENV) PARAMS=$(BAND_PARAMS)"
@@ -169,24 +173,35 @@ BAND_VIEWS := $(foreach corner,slow fast typ,$(BAND)/abstract/ecf_band_$(corner)
 
 band-abstract: $(BAND_VIEWS)
 
-$(BAND)/abstract/views.sha: $(BAND)/$(BAND_ABSTRACT_SOURCE).odb FORCE
-	@$(STAMP) $@ $< $(BAND_INPUTS) flow/lib/abstract.tcl
+# Level directory, environment and source stage.
+define BAND_ABSTRACT
+$(1)/abstract/views.sha: $(1)/$(3).odb FORCE
+	@$$(STAMP) $$@ $$< $$(BAND_INPUTS) flow/lib/abstract.tcl
 
-$(BAND)/abstract/ecf_band_%.lib: $(BAND)/abstract/views.sha
-	@$(RUN) $(BAND)/logs/abstract_$*.log env $(BAND_ENV) CORNER=$* SOURCE_STAGE=$(BAND_ABSTRACT_SOURCE) \
-	  $(OPENROAD) flow/lib/abstract.tcl
-	@$(CHECK_LOG) $(BAND)/logs/abstract_$*.log
+$(1)/abstract/ecf_band_%.lib: $(1)/abstract/views.sha
+	@$$(RUN) $(1)/logs/abstract_$$*.log env $(2) CORNER=$$* SOURCE_STAGE=$(3) $$(OPENROAD) flow/lib/abstract.tcl
+	@$$(CHECK_LOG) $(1)/logs/abstract_$$*.log
 
-$(BAND)/abstract/ecf_band.lef: $(BAND)/abstract/ecf_band_slow.lib
+$(1)/abstract/ecf_band.lef: $(1)/abstract/ecf_band_slow.lib
+endef
+
+$(eval $(call BAND_ABSTRACT,$(BAND),$(BAND_ENV),$(BAND_ABSTRACT_SOURCE)))
 
 # ECF_TOP
-# The top reads the bands as their abstract and the PLL as its views.
-TOP := build/ecf_top
+# The top reads the bands as their abstract and the PLL as its views. CI builds a top of its own in another
+# folder, on other band views (TOP_DIR, BAND_VIEW_DIR).
+TOP_DIR ?= build/ecf_top
+BAND_VIEW_DIR ?= $(BAND)/abstract
+TOP := $(TOP_DIR)
 TOP_RTL ?= $(RTL)
 TOP_SDC ?= sdc/ecf_top.sdc
 TOP_SETUP := flow/ecf_top/setup.tcl
 TOP_ENV := BLOCK=ecf_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) REMOVE_BUFFERS=$(REMOVE_BUFFERS)
-TOP_VIEWS := $(BAND)/abstract/ecf_band.lef $(BAND_VIEWS) $(wildcard views/ecf_pll/*.lef views/ecf_pll/*.lib)
+ifneq ($(BAND_VIEW_DIR),$(BAND)/abstract)
+TOP_ENV += BAND_VIEWS=$(BAND_VIEW_DIR)
+endif
+TOP_VIEWS := $(BAND_VIEW_DIR)/ecf_band.lef $(foreach corner,slow fast typ,$(BAND_VIEW_DIR)/ecf_band_$(corner).lib) \
+  $(wildcard views/ecf_pll/*.lef views/ecf_pll/*.lib)
 TOP_INPUTS := $(LIB_TCL) $(TOP_VIEWS) $(TOP_SETUP) $(TOP_SDC)
 # The solver's four write-back adders are mapped apart: mapped with the rest, their carry tree became a chain
 # of about 35 gates, the slow corner's worst path of the second pass.
@@ -270,6 +285,28 @@ $(TOP)/abstract/ecf_top_%.lib: $(TOP)/abstract/views.sha
 
 $(TOP)/abstract/ecf_top.lef: $(TOP)/abstract/ecf_top_slow.lib
 
+# CI TOP
+# CI places the top on views of the placed band, with placement parasitics. Views and top are written under
+# build/ci, so that CI leaves the routed band's views and the top built on them as they are.
+CI_BAND_VIEWS := $(CI_BAND)/abstract/ecf_band.lef $(foreach corner,slow fast typ,$(CI_BAND)/abstract/ecf_band_$(corner).lib)
+CI_TOP_VARS := TOP_DIR=$(CI_TOP) BAND_VIEW_DIR=$(CI_BAND)/abstract
+
+$(CI_BAND)/3_place.odb: $(BAND)/3_place.odb
+	@mkdir -p $(@D)
+	@ln -sfr $< $@
+
+$(eval $(call BAND_ABSTRACT,$(CI_BAND),$(call band_env,$(CI_BAND)),3_place))
+
+.PHONY: ci-band-views ci-top-synth ci-top-place
+ci-band-views: $(CI_BAND_VIEWS)
+
+ci-top-synth:
+	@$(MAKE) --no-print-directory $(CI_TOP_VARS) top-synth
+
+# The sub-make takes the views as made, so that it doesn't walk the band's stages a second time.
+ci-top-place: ci-top-synth ci-band-views
+	@$(MAKE) --no-print-directory $(CI_TOP_VARS) $(addprefix --assume-old=,$(CI_BAND_VIEWS)) top-place
+
 # HAND-OFF
 # GDS, LEF, a Liberty view and a SPEF a corner, and the final netlist of each level, the PLL's views and the
 # constraints, gathered under build/handoff. Each Liberty view gets the level's recorded workload power.
@@ -326,7 +363,7 @@ picture: $(BAND)/6_final.odb
 
 # OWN CHECKS
 # The project's own checks beside sign-off. The keep-out check reads the latest top database.
-.PHONY: four-state keepout keepout-final targets-final
+.PHONY: four-state keepout keepout-final targets-final top-targets-final
 four-state:
 	python3 scripts/four_state.py
 
@@ -339,6 +376,9 @@ keepout-final: $(TOP)/6_final.odb
 targets-final: $(BAND)/6_final.odb
 	openroad -python -no_init -exit scripts/check_targets.py $(BAND)/6_final.odb --stage final \
 	  --signoff-report build/signoff/ecf_band/report.json
+
+top-targets-final: $(TOP)/6_final.odb
+	openroad -python -no_init -exit scripts/check_top_targets.py $(TOP)/6_final.odb
 
 # Scan shift through every chain of the placed netlists.
 .PHONY: scan-shift scan-shift-final
@@ -377,7 +417,7 @@ clock-tree:
 # Each step's verdict goes to build/signoff/summary.txt, and make fails at the end if any step failed.
 SIGNOFF_JOBS := 8
 SUMMARY := build/signoff/summary.txt
-OWN_CHECKS := four-state scan-shift-final keepout-final targets-final flat-timing clock-tree
+OWN_CHECKS := four-state scan-shift-final keepout-final targets-final top-targets-final flat-timing clock-tree
 
 .PHONY: signoff signoff-levels signoff-band signoff-top $(addprefix own-,$(OWN_CHECKS))
 # The band's sign-off runs beside the top's build (-j2); the top's waits for it, since the top's drc and lvs

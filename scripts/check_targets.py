@@ -185,13 +185,20 @@ def check_keepouts(block, report):
                 + (": " + ", ".join(inside[:5]) if inside else ""))
 
 
-def pin_edge(block, bterm):
-    die = box_um(block, block.getDieArea())
+def pin_box(block, bterm):
     boxes = [box_um(block, box) for pin in bterm.getBPins() for box in pin.getBoxes()]
     if not boxes:
         return None
-    x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
-    x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def pin_edge(block, bterm):
+    die = box_um(block, block.getDieArea())
+    box = pin_box(block, bterm)
+    if box is None:
+        return None
+    x0, y0, x1, y1 = box
     gaps = {"west": x0 - die[0], "east": die[2] - x1, "south": y0 - die[1], "north": die[3] - y1}
     return min(gaps, key=gaps.get)
 

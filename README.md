@@ -143,13 +143,15 @@ The test command, which CI runs from a clean checkout:
 It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the band's flow
 through placement (stopping on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
-netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets.
+netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets. It also
+places the top on views of the placed band, under `build/ci`, and holds it to its outline, channel and pin edge
+targets with `scripts/check_top_targets.py`.
 
 `make band-final band-abstract top-final top-abstract` builds the band from its RTL to GDS and its views, then
 the top with four copies of the band's abstract, and its own views. `make handoff` builds them and gathers
 the hand-off views under `build/handoff`. Every stage saves a database under `build/` and is redone when the
 content of its inputs changes. `make signoff` rebuilds every level to GDS, runs `signoff run` whole on each,
 then the project's own checks (`four-state`, `scan-shift-final`, `keepout-final`, `targets-final`,
-`flat-timing`, `clock-tree`), and writes each verdict to `build/signoff/summary.txt`; it fails unless every
+`top-targets-final`, `flat-timing`, `clock-tree`), and writes each verdict to `build/signoff/summary.txt`; it fails unless every
 line says PASS. It takes several hours (3 h 19 min for commit de7e2cc on a machine with 15 cores and little
 else running), most of it in the top's global and detailed routing and the DRC decks, and runs outside CI. The GDS streamer needs KLayout's Python module (`PYTHON_EXE`).
