@@ -63,6 +63,9 @@ def cases():
     # the same scene as one frame, so that every line buffer holds a center twice
     yield ("long_frame", 14, 2, 12, shared)
 
+    # the bench writes this configuration and pulses ref_rst_n in bypass just after the core's release
+    yield ("copy_hold", 5, 1, 3, prefix(shared, 5))
+
 
 def write_words(path, words, digits):
     lines = [HEADER] + [f"{word:0{digits}x}" for word in words]

@@ -699,6 +699,64 @@ module ecf_top_tb;
     finish_traffic("r3_config bypass", 1.0);
     hold_core_run = 1'b0;
     check_counters("r3_config bypass", 1'b1);
+
+    // bypass: ref_rst_n in the first and in the second core cycle after the release
+    copy_across_ring_reset(1);
+    copy_across_ring_reset(2);
+  endtask
+
+  // Both resets are held for the minimum time in bypass, copy_hold's configuration is written, and ref_rst_n
+  // falls 1 ns after the given core_clk_out edge counted from the one where core_rst_out_n rose. The ring
+  // returns to its reset values, and the core must run the whole frame on the written copy.
+  task automatic copy_across_ring_reset(input int core_cycle);
+    string what;
+    what = $sformatf("r3_config ref_rst_n in core cycle %0d after the release", core_cycle);
+
+    // both resets, ring released first
+    @(negedge ref_clk);
+    ref_rst_n  = 1'b0;
+    core_rst_n = 1'b0;
+    #(ref_period / 4.0);
+    pll_bypass  = 1'b1;
+    test_mode   = 1'b0;
+    bypass_mode = 1'b1;
+    traffic(0, 0, 0, 100, 0);
+    repeat (RESET_MIN_REF_CYCLES) @(negedge ref_clk);
+    ref_rst_n = 1'b1;
+    ring_reset_values();
+    core_takes_snapshot();
+
+    // configuration, then the core
+    repeat (2) @(negedge ref_clk);
+    load_case("copy_hold");
+    configure(case_lines, case_rank, case_shift);
+    traffic(case_beats, 0, 0, 100, 0);
+    wait_ref(4);
+    @(negedge ref_clk);
+    core_rst_n = 1'b1;
+    snapshot_loads();
+    core_takes_snapshot();
+    check_case_fits();
+
+    // ring reset right behind the release edge
+    @(posedge core_rst_out_n);
+    repeat (core_cycle - 1) @(posedge core_clk_out);
+    #1;
+    hold_core_run = 1'b1;
+    hold_reason   = "ref_rst_n alone was pulsed in bypass";
+    pulse_ref_reset(RESET_MIN_REF_CYCLES * ref_period);
+    note($sformatf("%s: ref_rst_n pulsed", what));
+
+    // ring at reset values, core on the written copy
+    wait_ref(4);
+    stop_pll();
+    for (int node = 1; node <= LANES; node++)
+      for (int address = BAND_LINES; address <= BAND_FLOW_SHIFT; address++)
+        u_ring.expect_read(node, 8'(address), register_value(node, 8'(address)), 1'b1);
+    check_case_fits();
+    finish_traffic(what, 1.0);
+    hold_core_run = 1'b0;
+    check_counters(what, 1'b1);
   endtask
 
   // Writes the value to every band back to back and pulses core_rst_n for the minimum time, rising 4 ref_clk cycles
