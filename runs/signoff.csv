@@ -1,8 +1,8 @@
 name,figure,value
-ecf_band,bench_eig_wait_max_cycles,1823
-ecf_band,bench_pixel_rate_mpps,46.009
-ecf_band,bench_rate_end_ns,542999
-ecf_band,bench_rate_start_ns,120123
+ecf_band,bench_eig_wait_max_cycles,1821
+ecf_band,bench_pixel_rate_mpps,57.511
+ecf_band,bench_rate_end_ns,436202
+ecf_band,bench_rate_start_ns,97901.5
 ecf_band,bench_solve_max_cycles,436
 ecf_band,cell_area_um2,901027
 ecf_band,core_area_um2,2.39783e+06
@@ -17,10 +17,10 @@ ecf_band,setup_slack_ns,0.066962
 ecf_band,synth_cells,40138
 ecf_band,timed_endpoints,39861
 ecf_band,wire_length_um,2.47954e+06
-ecf_top,bench_eig_wait_max_cycles,1823
-ecf_top,bench_pixel_rate_mpps,46.009
-ecf_top,bench_rate_end_ns,542999
-ecf_top,bench_rate_start_ns,120123
+ecf_top,bench_eig_wait_max_cycles,1821
+ecf_top,bench_pixel_rate_mpps,57.511
+ecf_top,bench_rate_end_ns,436202
+ecf_top,bench_rate_start_ns,97901.5
 ecf_top,bench_solve_max_cycles,436
 ecf_top,cell_area_um2,808858
 ecf_top,core_area_um2,1.15255e+07
