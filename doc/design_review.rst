@@ -138,7 +138,9 @@ Status of the covering tests
        2,048 cycles, the long stall starts after word 767 of band 0.
    * - R3, R15
      - Bench run ``r3_config`` passes, with the last write reaching band 3 four ``ref_clk`` cycles before
-       ``core_rst_n`` rises; ``reset_min`` passes.
+       ``core_rst_n`` rises, and with ``ref_rst_n`` pulsed in the first and in the second core cycle after
+       ``core_rst_out_n`` rises, after which every flow word is that of the written configuration;
+       ``reset_min`` passes.
    * - R4
      - The forwarded clock is defined in every mode, and sign-off of the routed top passes in every mode. The
        latency from ``core_clk_out`` to the mean arrival at the top's registers is 0.898 ns (slow) and 0.400 ns
@@ -155,7 +157,8 @@ Status of the covering tests
      - The scan shift simulation passes through every chain of the placed netlists (band chains of 3,073, chip
        chains of 3,622 to 3,625 flops, 0.1% spread) and of the routed band (3,073 and 3,073).
    * - R9
-     - Done: 40,133, 40,139 and 40,116 cells at 8, 9 and 10 cycles per pixel; 10 chosen.
+     - Done: 40,133, 40,139 and 40,116 cells at 8, 9 and 10 cycles per pixel. A higher count saves no size, so
+       the band runs at 8 cycles per pixel and the workload measures 57.5 Mpixel/s.
    * - R10
      - The routed band is at 53.2% against 50 to 54% (``make targets-final``), sign-off's figure 64.7%.
    * - R13

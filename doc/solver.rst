@@ -308,7 +308,7 @@ its phases by 22.
      - 433 (436 when the next covariance waits in the staging register)
 
 When all four bands request in one cycle, the fourth band's eigenvectors end 1,732 cycles after the first
-covariance's last beat (four solves of 433 cycles), which puts the round trip in the specification at 1,820
+covariance's last beat (four solves of 433 cycles), which puts the round trip in the specification at 1,821
 cycles against the limit of 2,048.
 
 Selection and output

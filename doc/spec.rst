@@ -157,26 +157,49 @@ Latencies
 
 The solver takes at most 448 core cycles per band, from a covariance's last beat to the eigenvectors' last
 beat. Eigenvectors for all four bands reach their partitions within 2,048 cycles of the last sample of a
-window, because the line buffer holds no fifth line.
+window, because the line buffer holds no fifth line. A band absorbs less than that. Pixel 255 of line c+4
+waits until the projection's last pixel of c has finished with its eigenvectors (Line buffer schedule), and
+projection start, the last read and the buffer's release take 17 cycles of the 256 x CPP. At CPP 8,
+eigenvectors whose last beat comes up to 2,031 cycles after the window's last sample therefore cost nothing,
+and each cycle beyond that holds ``samp_ready`` low for one more cycle at the end of line c+4 and adds one to
+``STALLS``.
 
-.. list-table:: Round trip with all four windows closing in one cycle
+.. list-table:: Round trip at CPP 8 with all four windows closing in one cycle
    :header-rows: 1
 
    * - item
-     - cycles
-   * - window sum and normalization in the band (first beat offered)
-     - 55
-   * - first covariance transfer (16 beats) and link registers
-     - 20
-   * - four solves, the first 433 and the next three 436 with the covariance waiting in staging
-     - 1,741
-   * - link registers back
+     - first band served
+     - fourth band served
+   * - last beat waits for its pixel slot (CPP - 4)
      - 4
-   * - total, against 2,048
-     - 1,820
+     - 4
+   * - last pixel's products and line sum
+     - 13
+     - 13
+   * - line store, five-line window sum and normalization
+     - 54
+     - 54
+   * - ``cov_valid`` register
+     - 1
+     - 1
+   * - covariance transfer (request, ``cov_ready`` and 16 beats)
+     - 17
+     - 17
+   * - waiting for the solver (three solves ahead, granted 3 cycles before the last one ends)
+     - 0
+     - 1,296
+   * - solve, as ``SOLVE_MAX`` counts it
+     - 433
+     - 436
+   * - total, against 2,031 in the band and 2,048 in the specification
+     - 522
+     - 1,821
 
-The solver note gives the cycle count of a solve. The workload run of the testbench measured a longest solve
-of 440 cycles and a longest wait of 1,819 cycles.
+The solver starts a solve every 433 cycles, so the four bands wait 522, 955, 1,388 and 1,821 cycles. A band
+served alone waits 514 + CPP cycles. ``EIG_WAIT_MAX`` counts from two cycles after the last sample's
+acceptance to two cycles after the eigenvectors' last beat, so the link registers back add nothing. The
+solver note gives the cycle count of a solve. The testbench's workload run reads ``SOLVE_MAX`` 436 and
+``EIG_WAIT_MAX`` 1,821.
 
 Clocks, resets and modes
 ------------------------
@@ -234,6 +257,8 @@ domain with two flops. In ``test_mode`` the synchronizers are bypassed, so that 
   band's ``cfg_rst_n``.
 - A band's core reset is released two core cycles after both its ``core_rst_n`` input is high and its ring
   domain has seen ``cfg_rst_n`` high. The top's core domain and ``core_rst_out_n`` follow the same rule.
+  ``cfg_rst_n`` is seen whether or not ``ref_rst_n`` is low, so a core released under ``ref_rst_n`` runs on
+  the reset values.
 - While the core domain is in reset, no lane or link accepts a transfer: ``samp_ready``, ``flow_valid``,
   ``cov_valid``, ``eig_ready`` and the solver's ``cov_ready`` and ``eig_valid`` are low. While a ring node is in
   reset, its ring outputs are low.
@@ -335,8 +360,9 @@ Power
    * - level
      - grid
    * - band
-     - Metal1 rails, Metal5 straps, a Metal5 macro grid across the SRAMs' Metal4 supply pins, TopMetal1 straps
-       that are the band's supply pins
+     - Metal1 rails joined by via stacks to TopMetal1 straps, which are the band's supply pins, and a Metal5
+       macro grid across the SRAMs' Metal4 supply pins up to TopMetal1. Metal5 carries no straps over the
+       logic
    * - top
      - Metal1 rails in the top column, TopMetal1 straps, TopMetal2 straps across the die joined to the bands'
        TopMetal1 by a macro grid, no TopMetal1 over the PLL keep-out

@@ -82,12 +82,12 @@ A first trial on an earlier RTL, with ripple carry, gave 40,812, 40,979 and 40,6
 Choice
 ------
 
-CPP 10 comes nearest 16,000 cells, so it is the choice by the design review's rule (R9). The margin is
-17 cells, far inside what any change of RTL or setting moves. The specification gives the band
-ceil(32/CPP) covariance multipliers and ceil(32/CPP) + ceil(32/CPP) + ceil(8/CPP) projection multipliers,
-which is 4 and 9 at each of 8, 9 and 10, so the count cannot fall inside this range. ``u_cov_accum`` is
-identical at the three values, and ``u_project`` moves by 55 cells. CPP 10 gives 46 Mpixel/s for four
-bands, against 57.5 at CPP 8, for no saving in area.
+The three counts lie within 0.06% of each other. The specification gives the band ceil(32/CPP) covariance
+multipliers and ceil(32/CPP) + ceil(32/CPP) + ceil(8/CPP) projection multipliers, which is 4 and 9 at each
+of 8, 9 and 10, so the count cannot fall inside this range. ``u_cov_accum`` is identical at the three
+values, and ``u_project`` moves by 55 cells. More cycles per pixel are accepted only for a saving in size,
+and CPP 9 or 10 saves none, so the band runs at CPP 8, the planned value, which gives the 57.5 Mpixel/s of
+the specification for four bands (46 at CPP 10).
 
 Every value lands at about 2.5 times the 16,000 cells of the size estimate, and 1.5 times the review's
 27,000. ``u_project`` holds 53% of the band. The flop count (6,146) is twice the planned 3,000. The band is
