@@ -417,7 +417,7 @@ def generated(tmp_path_factory):
 def test_cases_reproducible(generated, tmp_path):
     first, names = generated
     assert run_generator(tmp_path) == names
-    assert len(names) == 9 * 9
+    assert len(names) == 10 * 9
     match, mismatch, errors = filecmp.cmpfiles(first, tmp_path, names, shallow=False)
     assert mismatch == [] and errors == []
 
