@@ -77,8 +77,9 @@ ci-band-gpl: $(BAND)/3_1_place_gpl.odb
 # The whole CI set. The function runs and the flow go side by side.
 CI_OUT := build/ci
 CI_JOBS := 6
-CI_BAND := $(CI_OUT)/ecf_band
-CI_TOP := $(CI_OUT)/ecf_top
+# The function runs write their own folders under CI_OUT, and signoff refuses a folder that holds other files.
+CI_BAND := $(CI_OUT)/flow/ecf_band
+CI_TOP := $(CI_OUT)/flow/ecf_top
 
 ci: ci-model ci-function-ecf_band ci-function-ecf_top ci-early ci-targets
 
