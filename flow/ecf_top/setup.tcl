@@ -33,7 +33,7 @@ set sync_first_stage "*sync_stage1*"
 set case_held_ports {test_mode 0}
 
 proc stitch_scan {} {
-  return [stitch_top_scan ref_clk core_clk]
+  return [stitch_top_scan ref_clk core_clk $::sync_first_stage]
 }
 
 # CLOCK TREE

@@ -144,8 +144,12 @@ proc compare_y {a b} {
   return [expr {$ya < $yb ? -1 : ($ya > $yb ? 1 : 0)}]
 }
 
-# A chain must not end on a synchronizer's first stage: the last other flop takes its place.
+# A chain or a domain's segment must not end on a synchronizer's first stage, which would then drive a
+# lockup latch or a pin: the last other flop takes its place.
 proc fix_chain_end {chain first_stage_pattern} {
+  if {[llength $chain] == 0} {
+    return $chain
+  }
   set last [expr {[llength $chain] - 1}]
   for {set i $last} {$i >= 0} {incr i -1} {
     if {![string match $first_stage_pattern [[lindex $chain $i] getName]]} {
@@ -301,7 +305,8 @@ proc stitch_band_scan {ring_clock core_clock first_stage_pattern} {
   set north [lrange $core end-[expr {$north_count - 1}] end]
 
   set column_width [expr {50 * [[db_block] getDbUnitsPerMicron]}]
-  set chain0 [concat [loop_order $ring $column_width] [fix_chain_end [loop_order $north $column_width] $first_stage_pattern]]
+  set chain0 [concat [fix_chain_end [loop_order $ring $column_width] $first_stage_pattern] \
+    [fix_chain_end [loop_order $north $column_width] $first_stage_pattern]]
   set chain1 [fix_chain_end [loop_order $south $column_width] $first_stage_pattern]
 
   set lengths {}
@@ -333,7 +338,7 @@ proc band_pin_net {band pin} {
   return $iterm
 }
 
-proc stitch_top_scan {ring_clock core_clock} {
+proc stitch_top_scan {ring_clock core_clock first_stage_pattern} {
   set block [db_block]
   set domains [domains_of $ring_clock $core_clock]
   set ring [lsort -command compare_y [flops_in $domains ring]]
@@ -354,9 +359,9 @@ proc stitch_top_scan {ring_clock core_clock} {
       set count [expr {$j == 0 ? $core_short : $core_long}]
       set core_part [expr {$last && $j == 1 ? $core : [lrange $core 0 [expr {$count - 1}]]}]
       set core [lrange $core [llength $core_part] end]
-      set segment [loop_order $core_part $column_width]
+      set segment [fix_chain_end [loop_order $core_part $column_width] $first_stage_pattern]
       if {$j == 0} {
-        set segment [concat $segment [loop_order $ring_part $column_width]]
+        set segment [concat $segment [fix_chain_end [loop_order $ring_part $column_width] $first_stage_pattern]]
       }
       set chain [expr {2 * $band_index + $j}]
       set net [stitch_chain $segment $domains [scan_input_net "scan_in\[$chain\]"]]
