@@ -136,10 +136,10 @@ from = ["u_ring.status_acknowledge_reg", "u_ring.status_request_reg", "u_ring.co
 reason = "the status handshake toggles both ways and the core run flag into the ring domain"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from = ["u_ring.snapshot_lines[*]_reg", "u_ring.snapshot_rank2_reg", "u_ring.snapshot_flow_shift[*]_reg"]
 to = ["u_ring.cfg_lines[*]_reg", "u_ring.cfg_rank2_reg", "u_ring.cfg_flow_shift[*]_reg"]
-reason = "the copy loads only while the core reset synchronizer holds the core in reset; cfg_frozen, which freezes the snapshot, releases that synchronizer, so the snapshot is steady for at least one core cycle before the last load, and a ref_rst_n that clears the snapshot after the release no longer reaches the copy"
+reason = "the copy loads only while the core reset synchronizer holds the core in reset, and cfg_frozen, which freezes the snapshot, releases that synchronizer two core edges later, so the snapshot is steady for at least one core cycle before the last load and a ref_rst_n that clears it after the release no longer reaches the copy; the qualifier is a reset synchronizer, which the qualified scheme does not take, and the bench run r3_config tests the release with a ring reset in each of the first two core cycles after it"
 
 [[crossing]]
 scheme = "qualified"
