@@ -158,4 +158,4 @@ files = ["tb/ecf_band_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=spread", "+test=shifts +seed=2", "+test=tissue +seed=3", "+test=stall +seed=4",
             "+test=backlog +seed=5", "+test=restart +seed=6", "+test=late +seed=7", "+test=shifts +seed=8 +lines=4",
-            "+test=saturate +seed=9"]
+            "+test=saturate +seed=9", "+test=absorb +seed=10"]

@@ -11,6 +11,7 @@ module ecf_band_tb;
   localparam int MAX_BEATS      = 40960;
   localparam int MAX_WINDOWS    = 32;
   localparam int MAX_FLOWS      = 8192;
+  localparam int MAX_LINES      = MAX_BEATS / BEATS_PER_LINE;
   localparam int RING_DEPTH     = 64;     // ring history, in ref_clk cycles
 
   localparam int WAIT_TOLERANCE = 4;      // EIG_WAIT_MAX against the bench's own count
@@ -21,6 +22,8 @@ module ecf_band_tb;
   localparam int COUNTER_MAX    = 65535;
   localparam int LONG_RESET     = 24;     // ref_clk cycles, beyond the 16 by which a counter read may lag
   localparam int LINES_WIDE     = 69;     // bit 6 set, and no run completes such a frame
+  localparam int LINE_CYCLES    = 2048;   // 256 pixels at CYCLES_PER_PIXEL 8
+  localparam int ABSORB_LIMIT   = 2031;   // longest eigenvector wait that costs the lane nothing
 
   // BAND REGISTERS
   localparam logic [7:0] ID           = 8'h00;
@@ -130,6 +133,8 @@ module ecf_band_tb;
   bit    delay_alternate;      // even windows wait delay_max, odd ones delay_min
   bit    stall_free;           // the run is built so that the interlock never holds the lane
   int    late_windows;         // the first windows, answered LATE_DELAY cycles after their last sample
+  int    first_frame_delay;    // the first frame's windows wait this long in place of delay_min, or -1
+  bit    absorb_check;         // every window answered on time, and the lane's lost cycles checked
   int    idle_limit;
   int    lines_written;        // LINES as written in place of the case's, or -1
   bit    own_samples;          // the bench's own samples and eigenvectors, with the flow computed here
@@ -201,6 +206,11 @@ module ecf_band_tb;
                    name, case_lines, case_rank, case_shift, case_frames, case_windows, case_beats));
   endtask
 
+  // Line of the run that is the center of a window
+  function automatic int center_of(input int window);
+    return (window / (frame_lines - 4)) * frame_lines + 2 + window % (frame_lines - 4);
+  endfunction
+
   // OWN SAMPLES
   // Full-scale random samples, and two orthogonal eigenvectors with every part at +1 or -1, so of length
   // 2 sqrt(2) where the solver's have length 1. The residual then saturates in about half of its parts. The
@@ -250,7 +260,7 @@ module ecf_band_tb;
     longint      y_im;
     longint      power;
     window = int'(word / PIXELS);
-    center = (window / (frame_lines - 4)) * frame_lines + 2 + window % (frame_lines - 4);
+    center = center_of(window);
     rank   = (case_rank & 3) == 1 ? 1 : 2;
     for (int i = 0; i < 4; i++) begin
       beat    = samp_memory[center * BEATS_PER_LINE + int'(word % PIXELS) * 4 + i][31:0];
@@ -299,6 +309,8 @@ module ecf_band_tb;
   int     windows_closed;
   longint close_cycle [MAX_WINDOWS];
   int     delay_of    [MAX_WINDOWS];
+  longint line_end    [MAX_LINES];  // cycle in which each line's last beat was taken
+  longint line_hold   [MAX_LINES];  // longest run of samp_ready low under a beat of each line
   longint cov_taken;
   int     windows_covered;
   longint cov_done_cycle [MAX_WINDOWS];
@@ -336,6 +348,8 @@ module ecf_band_tb;
     stall_left       = 0;
     stall_next       = flow_stall_word;
     ready_low_cycles = 0;
+    for (int i = 0; i < MAX_LINES; i++)
+      line_hold[i] = 0;
     hold_run         = 0;
     hold_longest     = 0;
     offer_longest    = 0;
@@ -398,12 +412,16 @@ module ecf_band_tb;
         samp_taken = 1'b1;
         beats_taken++;
         last_progress = core_cycle;
+        if (beats_taken % BEATS_PER_LINE == 0)
+          line_end[beats_taken / BEATS_PER_LINE - 1] = core_cycle;
         if (beats_taken % BEATS_PER_LINE == 0 && ((beats_taken / BEATS_PER_LINE) - 1) % frame_lines >= 4) begin
           close_cycle[windows_closed] = core_cycle;
           delay_of[windows_closed]    = delay_alternate ? (windows_closed % 2 == 0 ? delay_max : delay_min)
                                                         : $urandom_range(delay_max, delay_min);
           if (windows_closed < late_windows)
             delay_of[windows_closed] = LATE_DELAY;
+          if (first_frame_delay >= 0 && windows_closed < frame_lines - 4)
+            delay_of[windows_closed] = first_frame_delay;
           windows_closed++;
         end
       end
@@ -414,6 +432,8 @@ module ecf_band_tb;
           hold_run++;
           if (hold_run > hold_longest)
             hold_longest = hold_run;
+          if (hold_run > line_hold[beats_taken / BEATS_PER_LINE])
+            line_hold[beats_taken / BEATS_PER_LINE] = hold_run;
         end else begin
           hold_run = 0;
         end
@@ -455,6 +475,9 @@ module ecf_band_tb;
         last_progress = core_cycle;
         if (eig_taken % EIG_BEATS == 0) begin
           window = int'(eig_taken / EIG_BEATS) - 1;
+          if (absorb_check && core_cycle - close_cycle[window] != delay_of[window])
+            fail($sformatf("window %0d's last eigenvector beat came %0d cycles after its last sample, not %0d",
+                           window, core_cycle - close_cycle[window], delay_of[window]));
           if (core_cycle - close_cycle[window] > wait_max)
             wait_max = core_cycle - close_cycle[window];
           windows_answered++;
@@ -810,6 +833,73 @@ module ecf_band_tb;
       fail($sformatf("EIG_WAIT_MAX %0d, expected %0d within %0d cycles", value, expected, WAIT_TOLERANCE));
   endtask
 
+  // ABSORBED EIGENVECTOR WAIT
+  // Pixel 255 of line c+4 waits for the cycles by which the eigenvectors of center c come later than
+  // ABSORB_LIMIT after the window's last sample, and the lane loses exactly those cycles before line c+5.
+  // Cycles that the lane lost between that sample and the end of line c+4 count against the wait, so the
+  // two centers after a stall absorb it.
+  function automatic longint stall_expected(input int window);
+    int     center;
+    longint lost;
+    longint excess;
+    center = center_of(window);
+    lost   = line_end[center + 4] - line_end[center + 2] - 2 * LINE_CYCLES;
+    excess = longint'(delay_of[window]) - ABSORB_LIMIT - lost;
+    return excess > 0 ? excess : 0;
+  endfunction
+
+  // Checks the ends of lines first_line - 1 to lines - 2 against the windows that closed, and STALLS
+  // against the sum for all lines up to lines - 1. Lines 1 to 5 set the lane's normal hold, because no
+  // write can wait for projection before line 6.
+  task automatic check_absorbed(input int first_line, input int lines);
+    longint      expected [MAX_LINES];
+    longint      normal;
+    longint      total;
+    longint      lost;
+    int          center;
+    logic [15:0] value;
+    for (int line = 0; line < lines; line++)
+      expected[line] = 0;
+    total = 0;
+    for (int window = 0; window < windows_closed; window++) begin
+      center = center_of(window);
+      if (center + 4 < lines) begin
+        expected[center + 4] = stall_expected(window);
+        total += expected[center + 4];
+      end
+    end
+
+    normal = 0;
+    for (int line = 1; line < 6; line++)
+      if (line_hold[line] > normal)
+        normal = line_hold[line];
+
+    for (int line = first_line; line < lines; line++) begin
+      lost = line_end[line] - line_end[line - 1] - LINE_CYCLES;
+      if (lost != expected[line - 1])
+        fail($sformatf("the lane lost %0d cycles at the end of line %0d, expected %0d", lost, line - 1,
+                       expected[line - 1]));
+      if (line_hold[line] > normal + expected[line - 1])
+        fail($sformatf("samp_ready low for %0d cycles in a row in line %0d, expected at most %0d", line_hold[line],
+                       line, normal + expected[line - 1]));
+      if (lost > 0)
+        note($sformatf("stall cycles at the end of line %0d (center %0d): %0d", line - 1, line - 5, lost));
+    end
+
+    read_register(STALLS, 1'b1, value);
+    note($sformatf("STALLS %0d after %0d lines, expected %0d", value, lines, total));
+    if (longint'(value) != total)
+      fail($sformatf("STALLS %0d after %0d lines, expected %0d", value, lines, total));
+  endtask
+
+  // Reads STALLS once the first frame's last center has released line c+4 and before any center of the
+  // second frame can hold a pixel, so that the second frame's count stands alone.
+  task automatic check_first_frame();
+    while (beats_taken < (frame_lines + 3) * BEATS_PER_LINE)
+      @(negedge ref_clk);
+    check_absorbed(1, frame_lines + 3);
+  endtask
+
   // RUNS
   task automatic settings(input string name);
     cov_ready_percent  = 100;
@@ -823,6 +913,8 @@ module ecf_band_tb;
     delay_alternate    = 1'b0;
     stall_free         = 1'b1;
     late_windows       = 0;
+    first_frame_delay  = -1;
+    absorb_check       = 1'b0;
     idle_limit         = IDLE_LIMIT;
     own_samples        = 1'b0;
     case (name)
@@ -868,6 +960,15 @@ module ecf_band_tb;
         idle_limit         = LATE_DELAY + 4000;
         stall_free         = 1'b0;
       end
+      // band_long with every ready high and the lane never idle. The first frame's eigenvectors come one
+      // cycle past what the band absorbs, and the second frame's exactly at it.
+      "absorb": begin
+        delay_min          = ABSORB_LIMIT;
+        delay_max          = ABSORB_LIMIT;
+        first_frame_delay  = ABSORB_LIMIT + 1;
+        absorb_check       = 1'b1;
+        stall_free         = 1'b0;
+      end
       // band_spread's geometry and RANK, with the bench's own samples and eigenvectors
       "saturate": begin
         own_samples        = 1'b1;
@@ -890,8 +991,12 @@ module ecf_band_tb;
     release_core();
     if (ring_reset)
       pulse_ring_reset();
+    if (absorb_check)
+      check_first_frame();
     finish_traffic();
     check_counters();
+    if (absorb_check)
+      check_absorbed(frame_lines + 3, case_beats / BEATS_PER_LINE);
   endtask
 
   // The core runs band_tissue, takes the configuration of band_shifts mid-frame without using it, and is reset
@@ -1055,6 +1160,8 @@ module ecf_band_tb;
       run_restart();
     else if (test_name == "stall")
       run_case("long", 1'b1);
+    else if (test_name == "absorb")
+      run_case("long", 1'b0);
     else if (test_name inside {"backlog", "late", "saturate"})
       run_case("spread", 1'b0);
     else
