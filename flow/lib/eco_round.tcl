@@ -167,7 +167,10 @@ if {[info exists eco_input_hold_margin]} {
   eco_input_hold_margin $eco_input_hold_margin
 }
 repair_timing -hold -hold_margin 0.05
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 0.05
+}
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 
 # HOLD IN BYPASS AND SHIFT
 # A mode's constraints replace the corners' parasitics (flow/lib/mode_hold.tcl), and the SPEF can't be read
