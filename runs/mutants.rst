@@ -134,6 +134,28 @@ The top's draw is unchanged (29 of 30, 18 of 20, survivors 13, 100 and 102). Cov
 to 1,087 us of simulated time, and its measurement, which ends before these steps, still gives 46.009
 Mpixel/s.
 
+Band mutant 104 at 8 cycles per pixel
+-------------------------------------
+
+At 8 cycles per pixel the band's control draw holds a new survivor, 104: ``u_project.slot_count[2]`` stuck at
+0 on the hold input of the slot counter's multiplexer (``rtl/ecf_project.sv``, ``$procmux$751``, selected by
+``slot_open``). A projection that waits with its slot open then falls back from slot 7 to slot 3 and starts up
+to four cycles late. No flow word changes, and at 10 cycles per pixel, where the last slot is 9, the bit is 0
+anyway. The late start costs time only where the eigenvectors come so late that the center's projection is on
+the lane's critical path.
+
+The band testbench's new run ``absorb`` returns every window's eigenvectors exactly N cycles after its last
+sample, 2,032 in the first frame and 2,031 in the second, and checks each line's length and ``STALLS`` against
+the specification's rule (no stall up to 2,031 cycles, one cycle for each cycle beyond). With the mutant applied
+by hand to a copy of the RTL the run fails::
+
+    BENCH FAIL the lane lost 5 cycles at the end of line 6, expected 1
+    BENCH FAIL samp_ready low for 8 cycles in a row in line 7, expected at most 4
+
+The band's whole sign-off run at commit ``59b6f2f`` counts 104 as caught: 29 of 30 (survivor 12)
+and 18 of 20 (survivors 91 and 105), as at 10 cycles per pixel. The top's draw is the same as before (29 of 30,
+18 of 20, survivors 13, 100 and 102).
+
 Survivors that no test at the ports can show
 --------------------------------------------
 
@@ -152,7 +174,8 @@ Survivors that no test at the ports can show
 - Band 91, ``read_tag_last`` inverted. The inverted output also feeds the register's own hold path, so it
   toggles in every cycle between issues. The dot tag takes it exactly four cycles after the issue that loaded
   it, because the line-buffer read always goes first, and the three toggles and the inversion cancel. Issues are
-  at least 10 cycles apart, so no other issue comes between. The mutant is equivalent on every reachable path.
+  at least 8 cycles apart (one pixel slot), so no other issue comes between. The mutant is equivalent on every
+  reachable path.
 - Top 102, ``status_held`` loads in every core cycle. The held word then follows the counters instead of
   staying still while the ring side captures it. In zero-delay simulation the capture is consistent and at
   most a few core cycles newer, which the specification allows (any value held in the last 16 ``ref_clk``
