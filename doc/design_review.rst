@@ -75,8 +75,8 @@ says whether it has run.
      - Without a full-adder cell a 16x16 multiplier is about 1,000 to 1,300 cells, so thirteen multipliers put the band
        near 27,000 cells, not 16,000.
      - serious
-     - Count per unit at the first synthesis at 8, 9 and 10 cycles per pixel, choose the nearest to 16,000, and size
-       the band from the measured area.
+     - Count per unit at the first synthesis at 8, 9 and 10 cycles per pixel, take more than 8 only where it saves
+       size, and size the band from the measured area.
      - Trial synthesis report per unit (runs).
    * - R10
      - A core sized at 1.15 times the synthesized area lands at 63 to 66% after scan, tree and repair, against 52%, and
@@ -143,29 +143,33 @@ Status of the covering tests
        ``reset_min`` passes.
    * - R4
      - The forwarded clock is defined in every mode, and sign-off of the routed top passes in every mode. The
-       latency from ``core_clk_out`` to the mean arrival at the top's registers is 0.898 ns (slow) and 0.400 ns
-       (fast) on the final layout, given in the integration notes from ``make clock-tree``.
+       latency from ``core_clk_out`` to the mean arrival at the top's registers was 0.898 ns (slow) and 0.400 ns
+       (fast) on the final layout of 308f88f, given in the integration notes from ``make clock-tree``.
    * - R5
      - Bench run ``lines5`` passes.
    * - R6, R12
      - Bench runs ``r6_pll`` and ``resets`` pass; the PLL model flags any divider change while ``RESET`` is low,
        from the end of the first PLL reset on.
    * - R7
-     - ``signoff run`` times ``shift`` at both levels with the scan ports' 20 ns budgets and passes (band setup
-       +0.074 ns, top +12.329 ns, hold +0.025 and +0.031 ns at the fast corner).
+     - ``signoff run`` times ``shift`` at both levels with the scan ports' 20 ns budgets and passes (band of
+       f2b0625: setup +0.064 ns, hold +0.050 ns at the fast corner; top of 308f88f: +12.329 ns and +0.031 ns).
    * - R8
-     - The scan shift simulation passes through every chain of the placed netlists (band chains of 3,073, chip
-       chains of 3,622 to 3,625 flops, 0.1% spread) and of the routed band (3,073 and 3,073).
+     - The scan shift simulation passed through every chain of the placed and routed netlists of 308f88f (band
+       chains of 3,073, chip chains of 3,622 to 3,625 flops, 0.1% spread). The routed band of f2b0625 has two
+       chains of 3,072 flops (``make targets-final``); the shift simulation has not been run on it.
    * - R9
      - Done: 40,133, 40,139 and 40,116 cells at 8, 9 and 10 cycles per pixel. A higher count saves no size, so
        the band runs at 8 cycles per pixel and the workload measures 57.5 Mpixel/s.
    * - R10
-     - The routed band is at 53.2% against 50 to 54% (``make targets-final``), sign-off's figure 64.7%.
+     - The routed band of f2b0625 is at 53.7% against 50 to 54% (``make targets-final``), sign-off's figure
+       65.1%.
    * - R13
-     - Sign-off's IR at the top draws each band's power from the band's own run (46.28 mW over the measured
-       part of the workload), and the top's total of 219.54 mW includes the four bands. The Liberty views that
-       sign-off reads carry no power, and the hand-off views state each level's workload power as a static
-       draw. The top drops 0.715 mV on ``VDD`` and 0.756 mV on ``VSS``, the band 0.574 mV and 0.671 mV.
+     - Sign-off's IR at the top draws each band's power from the band's own run, and the top's total includes
+       the four bands. The Liberty views that sign-off reads carry no power, and the hand-off views state each
+       level's workload power as a static draw. The band of f2b0625 draws 53.63 mW over the measured part of
+       the workload and drops 1.244 mV on ``VDD`` and 0.756 mV on ``VSS``. The top of 308f88f, with bands at 10
+       cycles per pixel, drew 219.54 mW and dropped 0.715 mV and 0.756 mV; the top has not been run on this
+       band.
    * - R14
      - Bench run ``stalls`` with random ``flow_ready`` passes; ``flow_ready`` and ``cov_ready`` have a 3.0 ns
        budget inside the band.

@@ -28,3 +28,6 @@ release_c265bc7_band,c265bc7,ecf_band make signoff PASS,0.067,0.000,0.025,0,0,90
 release_c265bc7_top,c265bc7,ecf_top make signoff PASS,0.190,0.000,0.024,0,0,821306
 release_308f88f_band,308f88f,ecf_band make signoff PASS,0.067,0.000,0.025,0,0,901027
 release_308f88f_top,308f88f,ecf_top make signoff PASS,0.190,0.000,0.031,0,0,821611
+sixth_band_first_2299e2b,2299e2b,ecf_band sign-off FAIL (crossings),0.024,0.000,0.050,0,0,909379
+sixth_band_f2b0625,f2b0625,ecf_band sign-off PASS,0.064,0.000,0.050,0,0,909356
+sixth_top_f2b0625_grt,f2b0625,ecf_top 5_1_grt before repair (stopped),-1.094,-213.440,-0.027,,,

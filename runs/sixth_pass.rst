@@ -1,0 +1,146 @@
+Sixth pass: configuration copy, 8 cycles per pixel, top targets
+================================================================
+
+The sixth pass changes the RTL of the band twice and lays both levels out again from synthesis.
+
+- The configuration copy (``rtl/ecf_ring_node.sv``) had loaded while ``frozen_core`` was low. That flag was
+  ``cfg_frozen`` through a two-flop synchronizer that the band's core reset held, so it rose two core edges
+  after the release and the copy loaded at both while the core already ran. A ``ref_rst_n`` in either cycle
+  cleared the snapshot, and the running core took ``LINES`` 256, ``RANK`` 2 and ``FLOW_SHIFT`` 12. The copy
+  now loads only while the band's synchronized core reset is asserted, and the synchronizer is gone. No other
+  core register loads from ring-domain state: the top's core domain reads nothing from the ring, and the
+  band's status crossing runs from the core to the ring.
+- The band runs at 8 cycles per pixel again. The trial synthesis gives 40,133 cells at CPP 8 and 40,116 at
+  CPP 10 ([synth_cpp.rst](synth_cpp.rst)), so CPP 10 saved no size and gave only 46.0 Mpixel/s.
+- ``scripts/check_top_targets.py`` holds the top to its outline ratio, its channels and its pin edges, in CI on
+  a top placed on views of the placed band, and in ``make signoff`` on the final top.
+
+The bench's new ``r3_config`` steps pulse ``ref_rst_n`` in the first and in the second core cycle after
+``core_rst_out_n`` rises. On the old ring node the run fails at lane 0, word 0 (0000 against 0120); on the new
+one it passes.
+
+The first layout and what sign-off found in it
+----------------------------------------------
+
+``make band-final band-abstract top-final top-abstract`` from an empty ``build/`` at commit ``2299e2b`` built the
+band in 56 minutes. Its whole sign-off (``--record``) failed one check::
+
+    FAIL  crossings    8 of 10 items passed
+      fail synchroniser/u_ring.status_acknowledge_reg: ... stage 1 of 2 (u_ring.u_request_sync.sync_stage1_reg)
+        must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup0, ...
+      fail qualified/u_ring.snapshot_lines[*]_reg: u_ring.cfg_flow_shift[0]_reg takes
+        u_ring.snapshot_flow_shift[*]_reg with no select, enable or clock gate that follows from a listed
+        synchroniser out of ref_clk ...
+
+- The scan stitching kept a chain from ending on a synchronizer's first stage, but not the ring segment of
+  band chain 0, which ends in the lockup latch. The new placement put ``u_request_sync.sync_stage1_reg`` last
+  in that segment. ``flow/lib/scan.tcl`` now applies the rule to each domain's segment at both levels, and the
+  latch is fed by ``u_request_sync.sync_stage2_reg``. The top was stopped in its clock tree stage, and both
+  levels were built again from global placement (commit ``39ab568``).
+- The copy's qualifier is now the core reset synchronizer, which the qualified scheme does not take. The
+  crossing is listed as scheme ``other`` with its reason, so sign-off prints it as not verified, and the bench
+  run ``r3_config`` tests it. A ``--only crossings`` run then passed that entry.
+
+The rest of that run passed. Over the measured part of the workload the band drew 53.62 mW at CPP 8, against
+46.28 mW at CPP 10.
+
+The second layout
+-----------------
+
+The band of ``39ab568`` (new stitching) routed with 0 violations, and its ECO read setup +0.007 ns and hold
++0.050 ns on its own extraction. Sign-off read less::
+
+    FAIL  slack        57 of 60 items passed
+      fail setup/func/slow_1p08V_125C: -0.031639 ns (at least 0), flow_ready to u_output/flow_data[13]_reg/D;
+        2 of 12706 endpoints miss, by 0.03771 ns in all
+
+The path is ``flow_ready`` through three hold buffers to ``u_output/_838_`` (``sg13g2_a22oi_1``), which drives
+the flop's D with 0.267 ns of slew, so the library setup time is 0.425 ns. On the first layout the ECO had read
++0.060 ns where sign-off read +0.024 ns, so the ECO's reading is about 0.04 ns better than sign-off's on this
+band. ``flow/ecf_band/eco.tcl`` now gives the band's ECO a setup margin of 0.10 ns (0.05 before, which the top
+keeps) and a second round on the first round's extraction (commit ``f2b0625``). The band was built again from
+its ECO stage and the top from its floorplan.
+
+.. list-table:: Band ECO rounds, setup (slow) and hold (fast) on the ECO's own extraction
+   :header-rows: 1
+
+   * - round
+     - first layout (margin 0.05 ns, one round)
+     - second layout, before
+     - second layout, margin 0.10 ns and two rounds
+   * - r0 (routed)
+     - -0.075 / -0.015
+     - -0.067 / -0.018
+     - -0.067 / -0.018
+   * - r1
+     - +0.060 / +0.050
+     - +0.007 / +0.050
+     - +0.095 / +0.050
+   * - r2
+     -
+     -
+     - +0.102 / +0.050 (kept)
+
+The band of ``f2b0625``
+-----------------------
+
+The band was built again from its ECO stage, and its whole sign-off run at commit ``59b6f2f`` (``-j 7``, 46
+minutes beside the top's build) ended in ``SIGNOFF PASS ecf_band: 29 passed``, with the record of the first
+layout compared (20 of 20). ``make targets-final`` and ``make four-state`` pass on it.
+
+.. list-table:: The band before and after
+   :header-rows: 1
+
+   * - figure
+     - 308f88f (CPP 10)
+     - first layout, 2299e2b
+     - f2b0625
+   * - setup, slow, every mode (ns)
+     - +0.067
+     - +0.024
+     - +0.064
+   * - setup, typical / fast, ``func`` (ns)
+     - +0.556 / +0.794
+     -
+     - +0.578 / +0.815
+   * - hold, fast / typical / slow (ns)
+     - +0.025 / +0.089 / +0.181
+     - +0.050 / - / -
+     - +0.050 / +0.100 / +0.167
+   * - power over the workload's measured part (mW)
+     - 46.28
+     - 53.62
+     - 53.63
+   * - IR, VDD / VSS (mV)
+     - 0.574 / 0.671
+     -
+     - 1.244 / 0.756
+   * - cells placed, cell area (um2)
+     - 50,130, 901,027
+     - -, 909,380
+     - 50,721, 909,356
+   * - utilization (plan / sign-off)
+     - 53.2% / 64.7%
+     -
+     - 53.7% / 65.1%
+   * - DRC markers, LVS instances
+     - 0, 135,046
+     - 0, -
+     - 0, 135,100
+   * - mutants, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 18 of 20
+
+The kit's antenna deck with the credit for diodes that only a higher metal joins taken out, run by hand on the
+band's GDS as in [handoff_views.rst](handoff_views.rst) (15 minutes with 4 threads), gives no marker on this
+band, where it gave two nets at 200.6 and 202.3 on the fifth pass's.
+
+The top
+-------
+
+The top was started again from its floorplan on the views of this band. Its global routing read setup
+-1.094 ns (TNS -213.440 ns, ``u_solver/u_pipeline.g_stage[8].u_stage.out_control[1]_reg`` to
+``g_stage[9].u_stage.out_x[29]_reg``, with the capture clock 0.44 ns ahead of the launch) before its repair,
+against -0.223 ns in the run of 308f88f. Its layout and sign-off, flat timing and the chip's own checks were not
+finished in this session, so the top is not signed off at this commit.
