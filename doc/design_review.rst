@@ -155,8 +155,8 @@ Status of the covering tests
        f2b0625: setup +0.064 ns, hold +0.050 ns at the fast corner; top of 308f88f: +12.329 ns and +0.031 ns).
    * - R8
      - The scan shift simulation passed through every chain of the placed and routed netlists of 308f88f (band
-       chains of 3,073, chip chains of 3,622 to 3,625 flops, 0.1% spread). The routed band of f2b0625 has two
-       chains of 3,072 flops (``make targets-final``); the shift simulation has not been run on it.
+       chains of 3,073, chip chains of 3,622 to 3,625 flops, 0.1% spread), and through both chains of the routed
+       band of f2b0625 (3,072 and 3,072 flops, ``scripts/scan_shift.py --level ecf_band`` on its final netlist).
    * - R9
      - Done: 40,133, 40,139 and 40,116 cells at 8, 9 and 10 cycles per pixel. A higher count saves no size, so
        the band runs at 8 cycles per pixel and the workload measures 57.5 Mpixel/s.

@@ -39,7 +39,7 @@ commit 308f88f, whose top carried the bands at 10 cycles per pixel.
 | outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (11.57 mm2, 1.457:1, `scripts/check_top_targets.py` on the top that CI places); band 2,398.56 x 1,009.26 um. At 52% the band (909,356 um2 of cells) needs 1,748,762 um2 free, 53,944 more than its 1,694,818; at 9,049 um2 a row of 3.78 um, six more rows give 51.99%, so band 2,398.56 x 1,031.94 um and die 2,817.60 x 4,195.80 um (11.82 mm2, 1.489:1) | CI of d2a3582, [runs/top_floorplan.rst](runs/top_floorplan.rst), [runs/band_floorplan.rst](runs/band_floorplan.rst), band sign-off run |
 | channels | at most 30 um, no cells | three channels of 20.00 um, none of 46,370 placed cells in them | CI of d2a3582 (`scripts/check_top_targets.py`) |
 | pin edges | sample lanes west, flow lanes east, ring and reference south beside the PLL | band: 149 signal pins on their sides. Top: 136 west, 72 east and 42 south pins in place, the south pins at x 187.58 to 382.18 um between the PLL (162.40 um) and the foot of `u_band3` (386.40 um) | `make targets-final` on band f2b0625; CI of d2a3582 |
-| scan | full scan, chains within 10% | routed band: 2 chains of 3,072 flops, one lockup latch fed by a synchronizer's last stage. Chip chains: not run at this commit | `make targets-final` on band f2b0625 |
+| scan | full scan, chains within 10% | routed band: 2 chains of 3,072 flops, one lockup latch fed by a synchronizer's last stage, shifted whole (`scripts/scan_shift.py --level ecf_band` on the final netlist). Chip chains: not run at this commit | `make targets-final` and the band's part of `make scan-shift-final` on band f2b0625 |
 | coverage | 90% of lines and branches at each level | band 99.88% and 99.73%; top 99.26% and 97.81% | band sign-off run of 59b6f2f; top in CI of d2a3582 |
 | mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20 (survivors 12, 91 and 105); top 29 of 30, 18 of 20 (survivors 13, 100 and 102) | same, [runs/mutants.rst](runs/mutants.rst) |
 | bench time | twelve runs under 40 s together | top 19.6 s of RTL simulation (sign-off's `rtl_simulation_s`) in CI of d2a3582 at the lowest priority beside a layout; band 3.7 s (workload run alone) | CI of d2a3582, band sign-off run of 59b6f2f |
