@@ -30,4 +30,5 @@ release_308f88f_band,308f88f,ecf_band make signoff PASS,0.067,0.000,0.025,0,0,90
 release_308f88f_top,308f88f,ecf_top make signoff PASS,0.190,0.000,0.031,0,0,821611
 sixth_band_first_2299e2b,2299e2b,ecf_band sign-off FAIL (crossings),0.024,0.000,0.050,0,0,909379
 sixth_band_f2b0625,f2b0625,ecf_band sign-off PASS,0.064,0.000,0.050,0,0,909356
-sixth_top_f2b0625_grt,f2b0625,ecf_top 5_1_grt before repair (stopped),-1.094,-213.440,-0.027,,,
+sixth_top_f2b0625_grt,f2b0625,ecf_top 5_1_grt before repair,-1.094,-213.440,-0.027,0,,
+sixth_top_f2b0625_grt_repaired,f2b0625,ecf_top 5_1_grt FAIL (GRT-0116 after timing repair),-0.200,-2.700,0.008,congested,,

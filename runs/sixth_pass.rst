@@ -139,8 +139,20 @@ band, where it gave two nets at 200.6 and 202.3 on the fifth pass's.
 The top
 -------
 
-The top was started again from its floorplan on the views of this band. Its global routing read setup
--1.094 ns (TNS -213.440 ns, ``u_solver/u_pipeline.g_stage[8].u_stage.out_control[1]_reg`` to
-``g_stage[9].u_stage.out_x[29]_reg``, with the capture clock 0.44 ns ahead of the launch) before its repair,
-against -0.223 ns in the run of 308f88f. Its layout and sign-off, flat timing and the chip's own checks were not
-finished in this session, so the top is not signed off at this commit.
+The top was started again from its floorplan on the views of this band (floorplan 8 s, global placement 137
+s, placement 115 s, tree 43 s, tree repair 512 s). Its global routing first needed 17 extra iterations to end
+without overflow, and then read setup -1.094 ns (TNS -213.440 ns,
+``u_solver/u_pipeline.g_stage[8].u_stage.out_control[1]_reg`` to ``g_stage[9].u_stage.out_x[29]_reg``, with
+the capture clock 0.44 ns ahead of the launch) before its repair, against -0.223 ns in the run of 308f88f. The
+electrical repair found 1,504 slew violations against the top's bound of 0.7 ns and inserted 1,515 buffers;
+the setup repair of the worst 10% of 601 failing endpoints ended at -0.200 ns (TNS -2.7 ns), and the hold
+repair ended at +0.008 ns in ``func`` and +0.050 ns in ``bypass`` and ``shift``. The incremental route that follows the timing repair
+then stopped the stage after 3,977 s::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: global_route_top.tcl, 54 GRT-0116
+
+The stage wrote no congestion report. A copy of the stage script with ``-allow_congestion`` on its two
+incremental routes was run by hand on the same tree database, outside the flow, to find where the overflow
+lies (below). The top's layout, its sign-off, flat timing and the chip's own checks were not reached in this
+session, so the top is not signed off at this commit.

@@ -22,8 +22,8 @@ Figures name the commit and the run behind them. Timing is sign-off's: extracted
 300 ps of setup and 50 ps of hold uncertainty, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
 corners. The band runs at 8 cycles per pixel. Its figures come from its layout at commit f2b0625 and its whole
 sign-off run at commit 59b6f2f ([runs/sixth_pass.rst](runs/sixth_pass.rst)), which is **SIGNOFF PASS** with
-29 checks and the record compared. The top has not been laid out on this band yet, so it is **not signed off**
-at this commit. Its rows give the function figures of this commit and, marked as such, the layout figures of
+29 checks and the record compared. The top's layout on this band stops in its global routing (congestion after
+the timing repair), so the top is **not signed off** at this commit. Its rows give the function figures of this commit and, marked as such, the layout figures of
 commit 308f88f, whose top carried the bands at 10 cycles per pixel.
 
 | target | requirement | measured | commit, run |
@@ -68,11 +68,13 @@ reset is asserted, and the band runs at 8 cycles per pixel (commit 2299e2b, [run
 
 Open, in the order we will take them:
 
-- The top is not laid out on the band of this commit. Its build from floorplan to GDS, its sign-off (with its
-  record, whose power will move with the bands'), flat timing and the chip's own checks (`scan-shift-final`,
-  `keepout-final`, `top-targets-final`, `flat-timing`, `clock-tree`) and then `make signoff` from a clean
-  checkout are the next work. The run of this session reached the top's global routing, which read setup
-  -1.094 ns (TNS -213.440 ns) before its repair, against -0.223 ns in the run of 308f88f.
+- The top is not laid out on the band of this commit (`signoff/pending`, row `top-layout`). Its global routing
+  stage reads setup -1.094 ns before its repair (-0.223 ns in the run of 308f88f) and -0.200 ns after it, and
+  then stops in the incremental route that follows the timing repair with `GRT-0116` (congestion)
+  ([runs/sixth_pass.rst](runs/sixth_pass.rst)). The cause of that overflow, the top's build to GDS, its sign-off
+  (with its record, whose power moves with the bands'), flat timing, the chip's own checks
+  (`scan-shift-final`, `keepout-final`, `top-targets-final`, `flat-timing`, `clock-tree`), the hand-off and
+  then `make signoff` from a clean checkout are the next work.
 - Some registers of the solver pipeline's stages 9 to 15 stand far from the rest of their stage, and the tree
   builder's leaf nets for those gated clocks span up to 1.25 mm (308f88f). The ECO buffers such leaf nets and a
   second round repairs hold behind them. We plan to give each distant group a clock gate of its own before the
