@@ -23,8 +23,9 @@ Figures name the commit and the run behind them. Timing is sign-off's: extracted
 corners. The band runs at 8 cycles per pixel. Its figures come from its layout at commit f2b0625 and its whole
 sign-off run at commit 59b6f2f ([runs/sixth_pass.rst](runs/sixth_pass.rst)), which is **SIGNOFF PASS** with
 29 checks and the record compared. The top's layout on this band stops in its global routing (congestion after
-the timing repair), so the top is **not signed off** at this commit. Its rows give the function figures of this commit and, marked as such, the layout figures of
-commit 308f88f, whose top carried the bands at 10 cycles per pixel.
+the timing repair), so the top is **not signed off** at this commit. Its rows give the function figures of
+this commit and, marked as such, the layout figures of commit 308f88f, whose top carried the bands at 10
+cycles per pixel.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
