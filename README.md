@@ -121,8 +121,8 @@ through placement (stopping on an unconstrained endpoint, a constraint that matc
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
 netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets. It also
 places the top on views of the placed band, under `build/ci`, and holds it to its outline, channel and pin edge
-targets with `scripts/check_top_targets.py`. A clean clone of commit d14d431 passed it with an empty HOME in
-10 min 37 s beside a layout run, and one of d2a3582 in 18 min at the lowest CPU priority beside two.
+targets with `scripts/check_top_targets.py`. A clean clone of commit becc34d passed it with an empty HOME in
+10 min 28 s beside a single-threaded OpenROAD run.
 
 `make band-final band-abstract top-final top-abstract` builds the band from its RTL to GDS and its views, then
 the top with four copies of the band's abstract, and its own views. `make handoff` builds them and gathers
