@@ -153,6 +153,12 @@ then stopped the stage after 3,977 s::
     Error: global_route_top.tcl, 54 GRT-0116
 
 The stage wrote no congestion report. A copy of the stage script with ``-allow_congestion`` on its two
-incremental routes was run by hand on the same tree database, outside the flow, to find where the overflow
-lies (below). The top's layout, its sign-off, flat timing and the chip's own checks were not reached in this
-session, so the top is not signed off at this commit.
+incremental routes, run by hand on the same tree database outside the flow, repeated the stage to the figure
+(setup -1.094 ns before the repair) and ended the second incremental route with ``GRT-0115`` (the same
+congestion, as a warning). It wrote no congestion report either, and stopped at the next
+``estimate_parasitics -global_routing`` (``EST-0005``), so where the overflow lies is still not known. The next
+step is a routed database saved after the repair and a full global route of it with a congestion report, read
+against the layout picture, before any change to the stage.
+
+The top's layout, its sign-off, flat timing and the chip's own checks were not reached in this session, so the
+top is not signed off at this commit.
