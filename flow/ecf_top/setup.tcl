@@ -59,8 +59,12 @@ set antenna_blocks {ecf_band}
 # Setup repair at global routing took over 20 minutes on the top without finishing a pass; there it
 # works on the worst 10% of the failing endpoints only.
 set grt_setup_options {-repair_tns 10}
-# Global-route room kept free on each layer: Metal2 carries most pin access.
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Global-route room kept free on each layer: Metal2 carries most pin access. The bands block every signal
+# layer, so the top column carries all vertical wiring between the solver and the four bands. With 0.65 on
+# Metal2, the first route of a top placed on the sixth-pass band's views ended with an overflow of 31 after
+# 73 extra iterations, all but two of them vertical, in one row of gcells across the whole column at
+# y = 2,153 to 2,160 um; with 0.5 it ended with none after 9.
+set route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # Capacitance scale of the layers per corner on the global routes (flow/lib/route_rc.tcl). On the
 # third-pass top, the nominal extraction of the routed nets over 40 fF came out at a median of 1.03 to 1.12
 # times their global-route estimate (90th percentile 1.33 to 1.41), and the nets behind the worst routed

@@ -34,7 +34,7 @@ set flow_max_slew 0.7
 repair_electrical
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair_design.rpt
+global_route -end_incremental -allow_congestion
 
 # Removing buffers with the global routes in place crashes the router's net callbacks
 # (GlobalRouter::removeNet, signal 11), inside an incremental route or not, so the top keeps its rebuffer
@@ -51,7 +51,13 @@ repair_mode_hold $ref_clock_modes -global_routing
 # The modes' constraints read the kit's nominal RC back.
 scale_layer_rc
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair_timing.rpt
+# The incremental route reroutes only the nets that the repairs touched. On the sixth-pass top, after 1,515
+# slew buffers and the timing repair, it ended with overflow (GRT-0116) and wrote no report. It may end so
+# here; the full route that follows is the one the stage keeps, with every net rerouted, and it stops the
+# stage on overflow with its congestion report written.
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $report_dir/5_1_grt.final.congestion.rpt \
+  -verbose
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
