@@ -13,6 +13,24 @@ set_propagated_clock [all_clocks]
 source flow/lib/route_rc.tcl
 scale_layer_rc
 
+# INCREMENTAL ROUTES
+# An incremental route reroutes only the nets that a repair touched. On the sixth-pass top with Metal2 at
+# 0.65, the one after the timing repair ended with overflow (GRT-0116) and wrote no report. Should one stop
+# so, a full route with congestion allowed writes the report and the state is saved before the stage fails.
+# The full route serves only that diagnosis: after a clean incremental route, a full route of the same top
+# read setup -0.883 ns, where the setup repair had ended at -0.194 ns, since it lays the repaired nets out
+# again.
+proc end_incremental_route {step} {
+  if {[catch {global_route -end_incremental} message]} {
+    puts "incremental route after $step: $message"
+    set report $::report_dir/5_1_grt.$step.congestion.rpt
+    global_route -congestion_iterations 100 -resistance_aware -allow_congestion -congestion_report_file $report \
+      -verbose
+    write_db $::build_dir/5_1_grt.congested.odb
+    error "the incremental route after $step ends with overflow: $report"
+  }
+}
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -34,7 +52,7 @@ set flow_max_slew 0.7
 repair_electrical
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion
+end_incremental_route repair_design
 
 # Removing buffers with the global routes in place crashes the router's net callbacks
 # (GlobalRouter::removeNet, signal 11), inside an incremental route or not, so the top keeps its rebuffer
@@ -51,13 +69,7 @@ repair_mode_hold $ref_clock_modes -global_routing
 # The modes' constraints read the kit's nominal RC back.
 scale_layer_rc
 detailed_placement
-# The incremental route reroutes only the nets that the repairs touched. On the sixth-pass top, after 1,515
-# slew buffers and the timing repair, it ended with overflow (GRT-0116) and wrote no report. It may end so
-# here; the full route that follows is the one the stage keeps, with every net rerouted, and it stops the
-# stage on overflow with its congestion report written.
-global_route -end_incremental -allow_congestion
-global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $report_dir/5_1_grt.final.congestion.rpt \
-  -verbose
+end_incremental_route repair_timing
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
