@@ -32,3 +32,8 @@ sixth_band_first_2299e2b,2299e2b,ecf_band sign-off FAIL (crossings),0.024,0.000,
 sixth_band_f2b0625,f2b0625,ecf_band sign-off PASS,0.064,0.000,0.050,0,0,909356
 sixth_top_f2b0625_grt,f2b0625,ecf_top 5_1_grt before repair,-1.094,-213.440,-0.027,0,,
 sixth_top_f2b0625_grt_repaired,f2b0625,ecf_top 5_1_grt FAIL (GRT-0116 after timing repair),-0.200,-2.700,0.008,congested,,
+sixth_ci_top_first_route_m2_065,059f2aa,ecf_top 5_1_grt first route (top on placed-band views),,,,31,,
+sixth_ci_top_first_route_m2_050,059f2aa+,ecf_top 5_1_grt first route (top on placed-band views; Metal2 0.5),,,,0,,
+sixth_top_b8750c9_grt_full_reroute,b8750c9,ecf_top 5_1_grt (full route after the repairs),-0.883,-148.798,0.037,0,,807524
+sixth_top_7c23590_grt,7c23590,ecf_top 5_1_grt,-0.344,-13.433,0.049,0,,808575
+sixth_top_7c23590_routed,7c23590,ecf_top 5_3_route (ECO round r0 on its extraction),-0.225,-0.776,0.004,0,0,

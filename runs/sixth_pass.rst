@@ -162,3 +162,48 @@ against the layout picture, before any change to the stage.
 
 The top's layout, its sign-off, flat timing and the chip's own checks were not reached in this session, so the
 top is not signed off at this commit.
+
+The top's global routing, mended
+--------------------------------
+
+With ``build/`` empty again, ``make -j2 band-final band-abstract`` at commit ``059f2aa`` rebuilt the band in 51
+minutes to the same layout (50,721 cells, 909,355.5 um2 of cell area in ``6_final.metrics``). A top placed on
+views of the placed band (``make ci-top-place``, then its tree stages, with 4 threads) gave the stage's first
+route, which ended::
+
+    [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum number of times
+    the total overflow can be increased.
+    Metal2          150606         90579           60.14%             0 /  1 / 14
+    Metal4          368209        205922           55.93%             0 /  1 /  7
+    Metal5          468928         54521           11.63%             1 /  0 /  2
+    TopMetal1          60028         24325           40.52%             0 /  1 /  8
+    Total          1489053        502878           33.77%             1 /  3 / 31
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+after 73 extra iterations. Its congestion report (read with a short script that bins the entries) puts 29 of
+the 31 overflows in one row of gcells, y = 2,152.8 to 2,160.0 um, across the whole top column (x = 7 to 396
+um), each at a usage of one over capacity (19 or 20), vertical, with the solver's nets and the covariance
+lanes among the sources. The bands block every signal layer, so the column carries all vertical wiring
+between the solver and the four bands, and the row is the cut that most of it crosses. The derate of 0.65 on
+Metal2 left 150,606 of its 462,749 tracks. The same first route with Metal2 at 0.5 ended without overflow
+after 9 extra iterations (Metal2 217,784 tracks, 54.5% used), and with 0.4 on Metal2 and Metal3 and 0.1 on
+Metal4 and TopMetal1 after 3. ``flow/ecf_top/setup.tcl`` now sets Metal2 to 0.5 and leaves the rest
+(commit ``b8750c9``).
+
+That commit also followed the repairs' incremental route by a full route that the stage kept. On the routed
+band's views the top's first route then needed 6 extra iterations and read setup -1.080 ns (TNS -213.1 ns)
+before the repair; the setup repair of the worst 10% of 568 failing endpoints ended at -0.194 ns (TNS -3.4
+ns), both incremental routes ended clean, and the full route after them (0 overflow, 1 min 28 s) read
+-0.883 ns (TNS -148.8 ns), since it laid the repaired nets out again. The full route now serves only to write
+the congestion report and save the database when an incremental route ends with overflow (commit
+``7c23590``). Run again from ``4_cts``, the stage ended without overflow in 36 minutes at setup -0.344 ns (TNS
+-13.4 ns) and hold +0.049 ns, with 52,651 cells (808,575 um2).
+
+The worst path before the repair, ``g_stage[12].u_stage.out_control[4]_reg`` to
+``g_stage[13].u_stage.out_control[3]_reg``, has its capture clock at 3.924 ns against a launch at 4.452 ns.
+At the tree stage the core registers of the top are clocked between 4.334 and 4.908 ns (slow corner,
+placement parasitics), so up to 0.57 ns of the solver's setup goes to skew. Grouped by register name, most of
+the spread lies inside the pipeline's gated stages: stage 12 spans 4.498 to 4.898 ns, stages 11 to 15 each
+0.35 to 0.41 ns, while the stage means lie between 4.529 (stage 7) and 4.812 ns (stage 3) and the solver's
+plain registers between 4.33 and 4.75 ns. This is the open item of the far registers of stages 9 to 15 on
+one gated leaf net each.
