@@ -207,3 +207,53 @@ the spread lies inside the pipeline's gated stages: stage 12 spans 4.498 to 4.89
 0.35 to 0.41 ns, while the stage means lie between 4.529 (stage 7) and 4.812 ns (stage 3) and the solver's
 plain registers between 4.33 and 4.75 ns. This is the open item of the far registers of stages 9 to 15 on
 one gated leaf net each.
+
+The top of ``7c23590``
+----------------------
+
+From ``5_1_grt`` the top's build ran on: detailed routing 5,262 s (25,137 violations after the first pass,
+4,868 after the second, 0 after the last), antenna routing 838 s, the ECO stage 1,884 s, final and GDS 79 s.
+The ECO's rounds, on their own extraction (setup at the slow corner, hold at the fast one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup WNS / TNS (ns)
+     - hold (ns)
+   * - r0, routed
+     - -0.225 / -0.776
+     - +0.004
+   * - r1 (kept: it moves the bands' reference pins)
+     - -0.072 / -0.083
+     - +0.050
+   * - r2, setup margin 0.05 ns
+     - -0.092 / -0.101
+     - +0.050
+   * - r1 again at 0.15 ns, by hand on a copy (6 threads)
+     - +0.038 / 0.000
+     - +0.050
+
+In r2 the resizer resized one cell and swapped two pins and timed +0.051 ns on its estimate, and 35 nets were
+routed again. At 0.15 ns it resized three cells and swapped six pins (+0.172 ns on the estimate, 37 nets
+routed again). ``flow/ecf_top/eco.tcl`` now gives the rounds after the first that margin; no build of the
+top has run with it yet.
+
+The whole sign-off run of that top (``signoff run signoff/ecf_top.toml -j 8 --record``, 28 minutes beside the
+ECO trial) ended::
+
+    FAIL  slack        59 of 60 items passed
+      fail setup/func/slow_1p08V_125C: -0.072098 ns (at least 0), u_solver/u_pipeline.g_stage[16].u_stage.out_tag[1]_reg/Q
+        to u_solver/butterfly_q[0][17]_reg/D; 2 of 9225 endpoints miss, by 0.08281 ns in all
+    SIGNOFF FAIL ecf_top (not signed off): 29 passed; failed: slack; not applicable: frozen, rebuilt, faults, record
+
+The path leaves the stage-16 register through an ``sg13g2_inv_2`` on 153 fF (0.427 ns) and an
+``sg13g2_nand2_2`` on 88 fF (0.533 ns); its capture clock comes through five gate-balance cells. Every other
+check passed: hold +0.050 ns (fast), +0.093 (typical), +0.160 (slow) in every mode; IR VDD 0.638 mV, VSS
+0.766 mV, VDDA 0.236 mV; power 252.1 mW over the workload's measured part with each band at 53.63 mW; 0 DRC
+markers (590 rules), LVS 139,769 instances, 57,271 nets and 253 ports; 0 router violations; 48,051
+synthesized cells, 38,174 by sign-off's count, 53,403 placed (819,788 um2). The run wrote its 18 figures to
+``runs/signoff.csv``. On the same layout ``make own-four-state``, ``own-scan-shift-final`` (8 chip chains of
+3,621 to 3,624 flops), ``own-keepout-final``, ``own-targets-final`` and ``own-top-targets-final`` passed.
+Flat timing, the clock-tree check and the hand-off were started after it and not run to the end in this
+session.

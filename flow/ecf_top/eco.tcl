@@ -36,3 +36,12 @@ set eco_mode_input_hold_margin {
 # 0.33 ns later at the fast corner than it had seen, and hold stood at +0.024 ns behind them. A trial second
 # round on a copy of that result inserted 8 hold buffers and timed +0.050 ns of hold and +0.190 ns of setup.
 set eco_rounds 2
+
+# Setup margin of the rounds after the first. On the top of 7c23590 the second round, at the flow's 0.05 ns,
+# timed +0.051 ns on the resizer's estimate and -0.092 ns on its own extraction (one cell resized, two pins
+# swapped, 35 nets routed again), so the first round's -0.072 ns was kept and sign-off read the same. The
+# same round at 0.15 ns, run by hand on the first round's database (6 threads), timed +0.172 ns on the
+# estimate and +0.038 ns of setup and +0.050 ns of hold on its extraction.
+if {[info exists ::env(ECO_IN)] && [file tail $::env(ECO_IN)] ne "r0"} {
+  set eco_setup_margin 0.15
+}

@@ -22,40 +22,44 @@ Figures name the commit and the run behind them. Timing is sign-off's: extracted
 300 ps of setup and 50 ps of hold uncertainty, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
 corners. The band runs at 8 cycles per pixel. Its figures come from its layout at commit f2b0625 and its whole
 sign-off run at commit 59b6f2f ([runs/sixth_pass.rst](runs/sixth_pass.rst)), which is **SIGNOFF PASS** with
-29 checks and the record compared. The top's layout on this band stops in its global routing (congestion after
-the timing repair), so the top is **not signed off** at this commit. Its rows give the function figures of
-this commit and, marked as such, the layout figures of commit 308f88f, whose top carried the bands at 10
-cycles per pixel.
+29 checks and the record compared; built again from an empty `build/` at commit 7c23590, the band came out the
+same and passed again. The top was laid out on that band at commit 7c23590, and its whole sign-off run
+(`--record`) passes 29 checks and fails one: setup in `func` at the slow corner, -0.072 ns at 2 of 9,225
+endpoints. The top is therefore **not signed off** at this commit. Its figures below are of that run. The
+flow of this commit gives the top's later ECO rounds a setup margin of 0.15 ns; that setting has been run by
+hand on a copy only, not in a build of the top.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.064 ns in every mode; +0.578 ns typical and +0.815 ns fast in `func` and `bypass`, +0.483 and +0.732 in `shift`. Top: not laid out at this commit (308f88f: +0.190 ns in `func`). Flat: not run at this commit | band f2b0625, [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| hold | 50 ps uncertainty at every corner | band: +0.050 ns (fast), +0.100 (typical), +0.167 (slow), every mode. Top and flat: not run at this commit (308f88f: top +0.031 ns, flat +0.025 ns, fast) | band f2b0625 |
+| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.064 ns in every mode; +0.578 ns typical and +0.815 ns fast in `func` and `bypass`, +0.483 and +0.732 in `shift`. Top: **-0.072 ns** in `func` at the slow corner (2 of 9,225 endpoints, `u_solver` stage 16 to the `butterfly_q` and `g_off` registers; FAIL), +2.587 ns typical and +3.359 ns fast in `func`, +12.254 ns slow in `bypass` and `shift`. Flat: not run to the end at this commit | band f2b0625; top 7c23590, its sign-off run; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| hold | 50 ps uncertainty at every corner | band: +0.050 ns (fast), +0.100 (typical), +0.167 (slow), every mode. Top: +0.050 ns (fast), +0.093 (typical), +0.160 (slow), every mode. Flat: not run to the end at this commit | band f2b0625; top 7c23590 |
 | throughput | one pixel per 8 cycles per band, 57.5 Mpixel/s for four bands | 57.511 Mpixel/s at 8 cycles per pixel (the top's limit, at least 57.5, passes) | bench `workload`, band sign-off run of 59b6f2f and CI of d2a3582 |
 | solver latency | at most 448 cycles per band | 436 cycles | same |
 | eigenvector round trip | within 2,048 cycles of a window's last sample | 1,821 cycles (fourth band), within the 2,031 cycles that a band absorbs at 8 cycles per pixel | same, band testbench run `absorb` |
 | band size | about 16,000 cells (limit file: 32,000) | 40,154 synthesized, 37,727 by sign-off's count (buffers and ties aside), 50,721 placed after routing (909,356 um2); size check passes | band sign-off run of 59b6f2f |
-| top size | about 14,000 cells (limit file: 28,000) | not laid out at this commit (308f88f: 48,051 synthesized, 38,174 by sign-off's count, 53,548 on the final layout) | [runs/make_signoff.rst](runs/make_signoff.rst) |
+| top size | about 14,000 cells (limit file: 28,000) | 48,051 synthesized, 38,174 by sign-off's count (buffers and ties aside; size check passes), 53,403 on the final layout (819,788 um2) | top 7c23590, its sign-off run |
 | band utilization | 52% on the final layout | 53.7% (`make targets-final`, PASS in its 50 to 54% window), sign-off's figure 65.1% | band f2b0625 |
 | outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (11.57 mm2, 1.457:1, `scripts/check_top_targets.py` on the top that CI places); band 2,398.56 x 1,009.26 um. At 52% the band (909,356 um2 of cells) needs 1,748,762 um2 free, 53,944 more than its 1,694,818; at 9,049 um2 a row of 3.78 um, six more rows give 51.99%, so band 2,398.56 x 1,031.94 um and die 2,817.60 x 4,195.80 um (11.82 mm2, 1.489:1) | CI of d2a3582, [runs/top_floorplan.rst](runs/top_floorplan.rst), [runs/band_floorplan.rst](runs/band_floorplan.rst), band sign-off run |
-| channels | at most 30 um, no cells | three channels of 20.00 um, none of 46,370 placed cells in them | CI of d2a3582 (`scripts/check_top_targets.py`) |
-| pin edges | sample lanes west, flow lanes east, ring and reference south beside the PLL | band: 149 signal pins on their sides. Top: 136 west, 72 east and 42 south pins in place, the south pins at x 187.58 to 382.18 um between the PLL (162.40 um) and the foot of `u_band3` (386.40 um) | `make targets-final` on band f2b0625; CI of d2a3582 |
-| scan | full scan, chains within 10% | routed band: 2 chains of 3,072 flops, one lockup latch fed by a synchronizer's last stage, shifted whole (`scripts/scan_shift.py --level ecf_band` on the final netlist). Chip chains: not run at this commit | `make targets-final` and the band's part of `make scan-shift-final` on band f2b0625 |
+| channels | at most 30 um, no cells | three channels of 20.00 um, none of 46,370 placed cells in them (CI); on the final top, none of 139,765 instances | CI of d2a3582; `make top-targets-final` on top 7c23590 (`scripts/check_top_targets.py`) |
+| pin edges | sample lanes west, flow lanes east, ring and reference south beside the PLL | band: 149 signal pins on their sides. Top: 136 west, 72 east and 42 south pins in place, the south pins at x 187.58 to 382.18 um between the PLL (162.40 um) and the foot of `u_band3` (386.40 um) | `make targets-final` on band f2b0625; CI of d2a3582 and `make top-targets-final` on top 7c23590 |
+| scan | full scan, chains within 10% | routed band: 2 chains of 3,072 flops, one lockup latch fed by a synchronizer's last stage, shifted whole (`scripts/scan_shift.py --level ecf_band` on the final netlist). Chip: 8 chains of 3,621 to 3,624 flops (spread 0.1%), 28,971 flops, each top segment of 549 flops in front of one band chain, shifted whole | `make targets-final` and `make scan-shift-final` on band f2b0625 and top 7c23590 |
 | coverage | 90% of lines and branches at each level | band 99.88% and 99.73%; top 99.26% and 97.81% | band sign-off run of 59b6f2f; top in CI of d2a3582 |
 | mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20 (survivors 12, 91 and 105); top 29 of 30, 18 of 20 (survivors 13, 100 and 102) | same, [runs/mutants.rst](runs/mutants.rst) |
 | bench time | twelve runs under 40 s together | top 19.6 s of RTL simulation (sign-off's `rtl_simulation_s`) in CI of d2a3582 at the lowest priority beside a layout; band 3.7 s (workload run alone) | CI of d2a3582, band sign-off run of 59b6f2f |
-| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VDD 1.24 mV (0.104%), VSS 0.756 mV (0.063%). Top: not run at this commit (308f88f: at most 0.756 mV, `VDDA` 0.236 mV) | band sign-off run of 59b6f2f |
-| power | (reported) | band 53.63 mW over the measured part of the workload, typical corner (46.28 mW at 10 cycles per pixel). Top: not run at this commit | band sign-off run of 59b6f2f |
-| DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,100 instances), 0 antenna nets, 0 router violations; the kit's antenna deck without the credit for diodes joined only on a higher metal finds no marker either. Top: not run at this commit | band sign-off run of 59b6f2f; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included). Top, flat timing and the own checks of the chip: not run at this commit. `make targets-final` and `make four-state` pass | band sign-off run of 59b6f2f, [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VDD 1.24 mV (0.104%), VSS 0.756 mV (0.063%). Top: VDD 0.638 mV (0.053%), VSS 0.766 mV (0.064%), `VDDA` 0.236 mV (0.020%; `make keepout-final`: 0.236 mV at 4 mA against 24 mV) | band sign-off run of 59b6f2f; top 7c23590 |
+| power | (reported) | band 53.63 mW over the measured part of the workload, typical corner (46.28 mW at 10 cycles per pixel); top 252.1 mW with each band at its own 53.63 mW (219.5 mW at 10 cycles per pixel) | band sign-off run of 59b6f2f; top 7c23590 |
+| DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,100 instances), 0 antenna nets, 0 router violations; the kit's antenna deck without the credit for diodes joined only on a higher metal finds no marker either. Top: 0 DRC markers (590 KLayout rules; sign-off runs no extra deck above 10,000 cells), LVS clean (139,769 instances, 57,271 nets), 0 antenna nets, 0 router violations | band sign-off run of 59b6f2f; top 7c23590; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590). Top **SIGNOFF FAIL**: 29 passed, `slack` failed (the setup miss above); its record was written by that run. `four-state`, `scan-shift-final`, `keepout-final`, `targets-final` and `top-targets-final` pass on that layout; flat timing, the clock-tree check and the hand-off were not run to the end | band sign-off runs of 59b6f2f and 7c23590; top 7c23590; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
 
 ## Status
 
 Closed: the specification, interfaces and review table; the reference model and its cases; the RTL of every
 unit at full size, with the band at 8 cycles per pixel; both testbenches; coverage and mutants at both levels;
 constraints for every mode; the band from its RTL through clock tree, routing, antenna repair, ECO, fill, GDS
-and its views, signed off at this commit; the project's own checks of the band (utilization, macros, halos, pin
-sides, chains, layers) and of the placed top (outline, channels, pin edges) in CI.
+and its views, signed off at this commit; the top from its RTL to GDS on this band, with every sign-off check
+but setup passing; the project's own checks of the band (utilization, macros, halos, pin sides, chains, layers)
+and of the top (outline, channels, pin edges) in CI and on the final layout, scan shift through every chip
+chain, the PLL keep-out and the four-state reset run.
 
 The last `make signoff` run that passed every line was of commit 308f88f, with the bands at 10 cycles per pixel
 ([runs/make_signoff.rst](runs/make_signoff.rst)). The design of this commit changes the band's RTL, so that run
@@ -69,17 +73,22 @@ reset is asserted, and the band runs at 8 cycles per pixel (commit 2299e2b, [run
 
 Open, in the order we will take them:
 
-- The top is not laid out on the band of this commit (`signoff/pending`, row `top-layout`). Its global routing
-  stage reads setup -1.094 ns before its repair (-0.223 ns in the run of 308f88f) and -0.200 ns after it, and
-  then stops in the incremental route that follows the timing repair with `GRT-0116` (congestion)
-  ([runs/sixth_pass.rst](runs/sixth_pass.rst)). The cause of that overflow, the top's build to GDS, its sign-off
-  (with its record, whose power moves with the bands'), flat timing, the chip's own checks
-  (`scan-shift-final`, `keepout-final`, `top-targets-final`, `flat-timing`, `clock-tree`), the hand-off and
-  then `make signoff` from a clean checkout are the next work.
+- The top is not signed off (`signoff/pending`, row `top-layout`). The layout of 7c23590 misses setup in
+  `func` at the slow corner by 0.072 ns at 2 of 9,225 endpoints. Its ECO's second round timed +0.051 ns on the
+  resizer's estimate and -0.092 ns on its own extraction, so the first round was kept. This commit gives the
+  rounds after the first a setup margin of 0.15 ns (`flow/ecf_top/eco.tcl`), which on a hand-run copy of that
+  round timed +0.038 ns of setup and +0.050 ns of hold on its extraction
+  ([runs/sixth_pass.rst](runs/sixth_pass.rst)). The top's ECO stage again from its routed database, its
+  sign-off with the record compared, flat timing, the clock-tree check, the hand-off and then `make signoff`
+  from a clean checkout are the next work.
+- The top's detailed routing took 88 minutes (5,262 s, 25,137 violations after the first pass) with Metal2
+  at 0.5, against 16 minutes for the band.
 - Some registers of the solver pipeline's stages 9 to 15 stand far from the rest of their stage, and the tree
   builder's leaf nets for those gated clocks span up to 1.25 mm (308f88f). The ECO buffers such leaf nets and a
-  second round repairs hold behind them. We plan to give each distant group a clock gate of its own before the
-  tree is built.
+  second round repairs hold behind them. At the tree stage of 7c23590 the top's core registers are clocked
+  between 4.334 and 4.908 ns (slow corner), stage 12 of the pipeline alone over 0.40 ns, and the worst paths
+  at global routing lose up to 0.53 ns to that skew. We plan to give each distant group a clock gate of its
+  own before the tree is built.
 - The margins between the bands' core and ring registers in `bypass` are thin when timed flat: +0.063 to
   +0.082 ns of hold at the fast corner on the tops of the fifth pass to 308f88f. The top holds them by where it
   puts the band's `ref_clk` pin.
@@ -121,8 +130,8 @@ through placement (stopping on an unconstrained endpoint, a constraint that matc
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
 netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets. It also
 places the top on views of the placed band, under `build/ci`, and holds it to its outline, channel and pin edge
-targets with `scripts/check_top_targets.py`. A clean clone of commit becc34d passed it with an empty HOME in
-10 min 28 s beside a single-threaded OpenROAD run.
+targets with `scripts/check_top_targets.py`. A clean clone of commit 7c23590 passed it with an empty HOME in
+18 min 54 s, run at low priority beside the top's 8-thread detailed routing.
 
 `make band-final band-abstract top-final top-abstract` builds the band from its RTL to GDS and its views, then
 the top with four copies of the band's abstract, and its own views. `make handoff` builds them and gathers
