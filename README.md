@@ -31,8 +31,8 @@ hand on a copy only, not in a build of the top.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.064 ns in every mode; +0.578 ns typical and +0.815 ns fast in `func` and `bypass`, +0.483 and +0.732 in `shift`. Top: **-0.072 ns** in `func` at the slow corner (2 of 9,225 endpoints, `u_solver` stage 16 to the `butterfly_q` and `g_off` registers; FAIL), +2.587 ns typical and +3.359 ns fast in `func`, +12.254 ns slow in `bypass` and `shift`. Flat: not run to the end at this commit | band f2b0625; top 7c23590, its sign-off run; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| hold | 50 ps uncertainty at every corner | band: +0.050 ns (fast), +0.100 (typical), +0.167 (slow), every mode. Top: +0.050 ns (fast), +0.093 (typical), +0.160 (slow), every mode. Flat: not run to the end at this commit | band f2b0625; top 7c23590 |
+| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.064 ns in every mode; +0.578 ns typical and +0.815 ns fast in `func` and `bypass`, +0.483 and +0.732 in `shift`. Top: **-0.072 ns** in `func` at the slow corner (2 of 9,225 endpoints, `u_solver` stage 16 to the `butterfly_q` and `g_off` registers; FAIL), +2.587 ns typical and +3.359 ns fast in `func`, +12.254 ns slow in `bypass` and `shift`. Flat (`make flat-timing`): the same -0.072 ns (slow, `func`), every other mode and corner and every band budget met | band f2b0625; top 7c23590, its sign-off run; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| hold | 50 ps uncertainty at every corner | band: +0.050 ns (fast), +0.100 (typical), +0.167 (slow), every mode. Top: +0.050 ns (fast), +0.093 (typical), +0.160 (slow), every mode. Flat: **-0.135 ns** (fast) and **-0.207 ns** (slow) in `shift`, from `scan_in[3]` to the scan input of `u_solver/u_pipeline.g_stage[10].u_stage.out_x[5]_reg` (FAIL); +0.050 ns (fast) in `func` and `bypass` | band f2b0625; top 7c23590 |
 | throughput | one pixel per 8 cycles per band, 57.5 Mpixel/s for four bands | 57.511 Mpixel/s at 8 cycles per pixel (the top's limit, at least 57.5, passes) | bench `workload`, band sign-off run of 59b6f2f and CI of d2a3582 |
 | solver latency | at most 448 cycles per band | 436 cycles | same |
 | eigenvector round trip | within 2,048 cycles of a window's last sample | 1,821 cycles (fourth band), within the 2,031 cycles that a band absorbs at 8 cycles per pixel | same, band testbench run `absorb` |
@@ -49,7 +49,7 @@ hand on a copy only, not in a build of the top.
 | static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VDD 1.24 mV (0.104%), VSS 0.756 mV (0.063%). Top: VDD 0.638 mV (0.053%), VSS 0.766 mV (0.064%), `VDDA` 0.236 mV (0.020%; `make keepout-final`: 0.236 mV at 4 mA against 24 mV) | band sign-off run of 59b6f2f; top 7c23590 |
 | power | (reported) | band 53.63 mW over the measured part of the workload, typical corner (46.28 mW at 10 cycles per pixel); top 252.1 mW with each band at its own 53.63 mW (219.5 mW at 10 cycles per pixel) | band sign-off run of 59b6f2f; top 7c23590 |
 | DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,100 instances), 0 antenna nets, 0 router violations; the kit's antenna deck without the credit for diodes joined only on a higher metal finds no marker either. Top: 0 DRC markers (590 KLayout rules; sign-off runs no extra deck above 10,000 cells), LVS clean (139,769 instances, 57,271 nets), 0 antenna nets, 0 router violations | band sign-off run of 59b6f2f; top 7c23590; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590). Top **SIGNOFF FAIL**: 29 passed, `slack` failed (the setup miss above); its record was written by that run. `four-state`, `scan-shift-final`, `keepout-final`, `targets-final` and `top-targets-final` pass on that layout; flat timing, the clock-tree check and the hand-off were not run to the end | band sign-off runs of 59b6f2f and 7c23590; top 7c23590; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590). Top **SIGNOFF FAIL**: 29 passed, `slack` failed (the setup miss above); its record was written by that run. `four-state`, `scan-shift-final`, `keepout-final`, `targets-final` and `top-targets-final` pass on that layout; `flat-timing` fails (setup above, and hold in `shift`); the clock-tree check and the hand-off were not run to the end | band sign-off runs of 59b6f2f and 7c23590; top 7c23590; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
 
 ## Status
 
@@ -81,6 +81,11 @@ Open, in the order we will take them:
   ([runs/sixth_pass.rst](runs/sixth_pass.rst)). The top's ECO stage again from its routed database, its
   sign-off with the record compared, flat timing, the clock-tree check, the hand-off and then `make signoff`
   from a clean checkout are the next work.
+- Flat timing of the top of 7c23590 misses hold in `shift` from `scan_in[3]` into a solver scan flop by
+  0.135 ns (fast) and 0.207 ns (slow), where the top's own sign-off meets it (+0.050 ns). The top's ECO gives
+  the chip inputs 0.5 ns of hold margin in `bypass` and `shift` for this gap (`flow/ecf_top/eco.tcl`), which
+  no longer covers it; why flat timing reads the capture clock later than the top's own run is not known
+  yet.
 - The top's detailed routing took 88 minutes (5,262 s, 25,137 violations after the first pass) with Metal2
   at 0.5, against 16 minutes for the band.
 - Some registers of the solver pipeline's stages 9 to 15 stand far from the rest of their stage, and the tree
