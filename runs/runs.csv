@@ -38,3 +38,4 @@ sixth_top_b8750c9_grt_full_reroute,b8750c9,ecf_top 5_1_grt (full route after the
 sixth_top_7c23590_grt,7c23590,ecf_top 5_1_grt,-0.344,-13.433,0.049,0,,808575
 sixth_top_7c23590_routed,7c23590,ecf_top 5_3_route (ECO round r0 on its extraction),-0.225,-0.776,0.004,0,0,
 sixth_top_7c23590_signoff,7c23590,ecf_top sign-off FAIL (slack: setup func slow),-0.072,-0.083,0.050,0,0,819788
+sixth_top_7c23590_flat,7c23590,flat timing FAIL (setup func slow; hold shift),-0.072,-0.083,-0.207,,,

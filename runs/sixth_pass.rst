@@ -255,5 +255,13 @@ markers (590 rules), LVS 139,769 instances, 57,271 nets and 253 ports; 0 router 
 synthesized cells, 38,174 by sign-off's count, 53,403 placed (819,788 um2). The run wrote its 18 figures to
 ``runs/signoff.csv``. On the same layout ``make own-four-state``, ``own-scan-shift-final`` (8 chip chains of
 3,621 to 3,624 flops), ``own-keepout-final``, ``own-targets-final`` and ``own-top-targets-final`` passed.
-Flat timing, the clock-tree check and the hand-off were started after it and not run to the end in this
-session.
+``make own-flat-timing`` then failed on three items of six runs::
+
+    HOLD fast shift wns -0.135 tns -0.158 ns, worst scan_in[3] to u_solver/u_pipeline.g_stage[10].u_stage.out_x[5]_reg/SCD FAIL
+    SETUP slow func wns -0.072 tns -0.083 ns, worst u_solver/u_pipeline.g_stage[16].u_stage.out_tag[1]_reg/Q to u_solver/butterfly_q[0][17]_reg/D FAIL
+    HOLD slow shift wns -0.207 tns -0.318 ns, worst scan_in[3] to u_solver/u_pipeline.g_stage[10].u_stage.out_x[5]_reg/SCD FAIL
+
+Hold in ``func`` and ``bypass`` is +0.050 ns at the fast corner, and every band budget is met. The shift miss
+is the gap that the ECO's 0.5 ns of input hold margin in ``bypass`` and ``shift`` was set for (``flow/ecf_top/eco.tcl``);
+on this top it no longer covers it, and the cause of the gap has not been read yet. The clock-tree check and
+the hand-off were started after it and not run to the end in this session.
