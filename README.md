@@ -135,8 +135,8 @@ through placement (stopping on an unconstrained endpoint, a constraint that matc
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
 netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets. It also
 places the top on views of the placed band, under `build/ci`, and holds it to its outline, channel and pin edge
-targets with `scripts/check_top_targets.py`. A clean clone of commit 7c23590 passed it with an empty HOME in
-18 min 54 s, run at low priority beside the top's 8-thread detailed routing.
+targets with `scripts/check_top_targets.py`. A clean clone of commit a85c593 passed it with an empty HOME in
+15 min 45 s, run at low priority beside an 8-thread ECO run and flat timing.
 
 `make band-final band-abstract top-final top-abstract` builds the band from its RTL to GDS and its views, then
 the top with four copies of the band's abstract, and its own views. `make handoff` builds them and gathers
