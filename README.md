@@ -49,7 +49,7 @@ hand on a copy only, not in a build of the top.
 | static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VDD 1.24 mV (0.104%), VSS 0.756 mV (0.063%). Top: VDD 0.638 mV (0.053%), VSS 0.766 mV (0.064%), `VDDA` 0.236 mV (0.020%; `make keepout-final`: 0.236 mV at 4 mA against 24 mV) | band sign-off run of 59b6f2f; top 7c23590 |
 | power | (reported) | band 53.63 mW over the measured part of the workload, typical corner (46.28 mW at 10 cycles per pixel); top 252.1 mW with each band at its own 53.63 mW (219.5 mW at 10 cycles per pixel) | band sign-off run of 59b6f2f; top 7c23590 |
 | DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,100 instances), 0 antenna nets, 0 router violations; the kit's antenna deck without the credit for diodes joined only on a higher metal finds no marker either. Top: 0 DRC markers (590 KLayout rules; sign-off runs no extra deck above 10,000 cells), LVS clean (139,769 instances, 57,271 nets), 0 antenna nets, 0 router violations | band sign-off run of 59b6f2f; top 7c23590; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590). Top **SIGNOFF FAIL**: 29 passed, `slack` failed (the setup miss above); its record was written by that run. `four-state`, `scan-shift-final`, `keepout-final`, `targets-final` and `top-targets-final` pass on that layout; `flat-timing` fails (setup above, and hold in `shift`); the clock-tree check and the hand-off were not run to the end | band sign-off runs of 59b6f2f and 7c23590; top 7c23590; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590). Top **SIGNOFF FAIL**: 29 passed, `slack` failed (the setup miss above); its record was written by that run. `four-state`, `scan-shift-final`, `keepout-final`, `targets-final` and `top-targets-final` pass on that layout; `flat-timing` fails (setup above, and hold in `shift`); `clock-tree` passes (forwarded clock 0.948 ns slow and 0.411 ns fast ahead of the top's core registers); the hand-off was not run to the end | band sign-off runs of 59b6f2f and 7c23590; top 7c23590; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
 
 ## Status
 
@@ -80,7 +80,7 @@ Open, in the order we will take them:
   round timed +0.038 ns of setup and +0.050 ns of hold on its extraction
   ([runs/sixth_pass.rst](runs/sixth_pass.rst)). The top's ECO stage again from its routed database, its
   sign-off with the record compared, flat timing, the clock-tree check, the hand-off and then `make signoff`
-  from a clean checkout are the next work.
+  from a clean checkout are the next work (on 7c23590 the clock-tree check passed).
 - Flat timing of the top of 7c23590 misses hold in `shift` from `scan_in[3]` into a solver scan flop by
   0.135 ns (fast) and 0.207 ns (slow), where the top's own sign-off meets it (+0.050 ns). The top's ECO gives
   the chip inputs 0.5 ns of hold margin in `bypass` and `shift` for this gap (`flow/ecf_top/eco.tcl`), which
