@@ -143,8 +143,9 @@ Status of the covering tests
        ``reset_min`` passes.
    * - R4
      - The forwarded clock is defined in every mode. Sign-off of the routed top of 7c23590 passes its clock
-       checks in every mode and misses setup in ``func`` at the slow corner by 0.072 ns (open). The latency from ``core_clk_out`` to the mean arrival at the top's registers was 0.898 ns (slow) and 0.400 ns
-       (fast) on the final layout of 308f88f, given in the integration notes from ``make clock-tree``.
+       checks in every mode and misses setup in ``func`` at the slow corner by 0.072 ns (open). The latency
+       from ``core_clk_out`` to the mean arrival at the top's registers is 0.948 ns (slow) and 0.411 ns (fast)
+       on that layout (``make clock-tree``); the integration notes give 0.898 and 0.400 ns of 308f88f.
    * - R5
      - Bench run ``lines5`` passes.
    * - R6, R12
