@@ -236,8 +236,14 @@ The ECO's rounds, on their own extraction (setup at the slow corner, hold at the
 
 In r2 the resizer resized one cell and swapped two pins and timed +0.051 ns on its estimate, and 35 nets were
 routed again. At 0.15 ns it resized three cells and swapped six pins (+0.172 ns on the estimate, 37 nets
-routed again). ``flow/ecf_top/eco.tcl`` now gives the rounds after the first that margin; no build of the
-top has run with it yet.
+routed again). ``flow/ecf_top/eco.tcl`` now gives the rounds after the first that margin (commit ``a85c593``).
+The ECO stage of that commit (``flow/lib/eco_corners.tcl``, 8 threads), run on a copy of the routed database
+in a folder of its own, read r0 and r1 exactly as above and ended::
+
+    r2: setup WNS 0.038 ns, TNS 0.000 ns; hold 0.050 ns
+    eco: r2 kept
+
+Final, GDS and sign-off have not run on it.
 
 The whole sign-off run of that top (``signoff run signoff/ecf_top.toml -j 8 --record``, 28 minutes beside the
 ECO trial) ended::

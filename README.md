@@ -26,8 +26,9 @@ sign-off run at commit 59b6f2f ([runs/sixth_pass.rst](runs/sixth_pass.rst)), whi
 same and passed again. The top was laid out on that band at commit 7c23590, and its whole sign-off run
 (`--record`) passes 29 checks and fails one: setup in `func` at the slow corner, -0.072 ns at 2 of 9,225
 endpoints. The top is therefore **not signed off** at this commit. Its figures below are of that run. The
-flow of this commit gives the top's later ECO rounds a setup margin of 0.15 ns; that setting has been run by
-hand on a copy only, not in a build of the top.
+flow of this commit gives the top's later ECO rounds a setup margin of 0.15 ns. Its ECO stage, run on a copy
+of that top's routed database in a folder of its own, keeps the second round at +0.038 ns of setup and +0.050
+ns of hold on its own extraction; final, GDS and sign-off have not run on it.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
@@ -76,9 +77,9 @@ Open, in the order we will take them:
 - The top is not signed off (`signoff/pending`, row `top-layout`). The layout of 7c23590 misses setup in
   `func` at the slow corner by 0.072 ns at 2 of 9,225 endpoints. Its ECO's second round timed +0.051 ns on the
   resizer's estimate and -0.092 ns on its own extraction, so the first round was kept. This commit gives the
-  rounds after the first a setup margin of 0.15 ns (`flow/ecf_top/eco.tcl`), which on a hand-run copy of that
-  round timed +0.038 ns of setup and +0.050 ns of hold on its extraction
-  ([runs/sixth_pass.rst](runs/sixth_pass.rst)). The top's ECO stage again from its routed database, its
+  rounds after the first a setup margin of 0.15 ns (`flow/ecf_top/eco.tcl`). The ECO stage with it, run on
+  a copy of the routed database, repeated the first round exactly and kept a second round at +0.038 ns of
+  setup and +0.050 ns of hold on its extraction ([runs/sixth_pass.rst](runs/sixth_pass.rst)). The top's ECO stage again from its routed database, its
   sign-off with the record compared, flat timing, the clock-tree check, the hand-off and then `make signoff`
   from a clean checkout are the next work (on 7c23590 the clock-tree check passed).
 - Flat timing of the top of 7c23590 misses hold in `shift` from `scan_in[3]` into a solver scan flop by
