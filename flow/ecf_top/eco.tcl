@@ -27,8 +27,18 @@ set eco_input_hold_margin {
 # core registers as well. Flat timing of ECO b missed hold by 0.267 ns (slow, shift) from scan_in[5] into a
 # solver scan flop, met in the top's own run: its shift repair had no margin, and the flow's constraints
 # time scan_in into core registers as a crossing without a hold check.
+#
+# Flat timing of the top of 7c23590 missed hold in shift by 0.207 ns (slow) and 0.135 ns (fast) from scan_in[3]
+# into u_solver/u_pipeline.g_stage[10].u_stage.out_x[5]_reg, which the top's own sign-off met at +0.050 ns.
+# Both time scan_in against the ref_clk register nearest the mean arrival, but the mean differs: flat, over
+# the bands' registers too, it is u_band3/u_window/term_high[17]_reg at 4.276 ns (slow, early); the top's
+# own run, over the top's registers only, takes u_solver/fetch_re[16]_reg, about 0.65 ns later there. The
+# scan inputs therefore get 0.5 ns more than the other ports, which leaves about 0.3 ns flat at both
+# corners if routing keeps what the repair sees. Shift runs at 40 ns with 20 ns of input delay, and flat
+# setup in shift read +12.97 ns, so the added delay costs no setup.
 set eco_mode_input_hold_margin {
-  {ref_clk {samp*_valid samp*_data[*] flow*_ready ring_in_valid ring_in_data[*] scan_in[*]} 0.5}
+  {ref_clk {samp*_valid samp*_data[*] flow*_ready ring_in_valid ring_in_data[*]} 0.5}
+  {ref_clk {scan_in[*]} 1.0}
 }
 
 # A second round repairs on the first round's extraction. The resizer times the nets that a round changes
