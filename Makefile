@@ -440,8 +440,9 @@ signoff-levels: signoff-band signoff-top
 signoff-band: band-final band-abstract
 signoff-top: top-final signoff-band
 
+# A failed or open run writes its verdict too (FAIL, OPEN); make fails at the end on any line but PASS.
 signoff-band signoff-top: signoff-%:
-	@name=ecf_$*; signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) > build/signoff/$$name.out 2>&1; \
+	@name=ecf_$*; signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) > build/signoff/$$name.out 2>&1 || true; \
 	  echo "$$name $$(tail -n 1 build/signoff/$$name.out | awk '{print $$2}')" >> $(SUMMARY)
 
 $(addprefix own-,$(OWN_CHECKS)): own-%:

@@ -22,16 +22,16 @@ ecf_top,bench_pixel_rate_mpps,57.511
 ecf_top,bench_rate_end_ns,436202
 ecf_top,bench_rate_start_ns,97901.5
 ecf_top,bench_solve_max_cycles,436
-ecf_top,cell_area_um2,819788
+ecf_top,cell_area_um2,820733
 ecf_top,core_area_um2,1.15255e+07
 ecf_top,die_area_um2,1.15665e+07
-ecf_top,excepted_endpoints,903
+ecf_top,excepted_endpoints,927
 ecf_top,exceptions,25
-ecf_top,hold_slack_ns,0.050097
+ecf_top,hold_slack_ns,0.050093
 ecf_top,max_delays_ns,48.695
 ecf_top,period_ns,40
 ecf_top,power_mw,252.138
-ecf_top,setup_slack_ns,-0.072098
+ecf_top,setup_slack_ns,0.04337
 ecf_top,synth_cells,48051
-ecf_top,timed_endpoints,28663
-ecf_top,wire_length_um,3.37062e+06
+ecf_top,timed_endpoints,28675
+ecf_top,wire_length_um,3.37314e+06
