@@ -362,9 +362,14 @@ picture: $(BAND)/6_final.odb
 	  -rd lefs=$(KIT_LEF)/sg13g2_tech.lef,$(KIT_LEF)/sg13g2_stdcell.lef,$(KIT_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef,$(KIT_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
 	  -rd out=runs/ecf_band_routed.png -rd width=760 -r flow/bin/layout_picture.py
 
+# runs/ecf_top_routed.png is generated here from the top's final database (flow/bin/top_picture.tcl).
+picture-top: $(TOP)/6_final.odb
+	QT_QPA_PLATFORM=offscreen ODB=$(TOP)/6_final.odb OUT=runs/ecf_top_routed.png \
+	  openroad -no_init -no_splash -gui -threads $(THREADS) flow/bin/top_picture.tcl
+
 # OWN CHECKS
 # The project's own checks beside sign-off. The keep-out check reads the latest top database.
-.PHONY: four-state keepout keepout-final targets-final top-targets-final
+.PHONY: picture picture-top four-state keepout keepout-final targets-final top-targets-final
 four-state:
 	python3 scripts/four_state.py
 

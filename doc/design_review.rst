@@ -142,10 +142,10 @@ Status of the covering tests
        ``core_rst_out_n`` rises, after which every flow word is that of the written configuration;
        ``reset_min`` passes.
    * - R4
-     - The forwarded clock is defined in every mode. Sign-off of the routed top of 7c23590 passes its clock
-       checks in every mode and misses setup in ``func`` at the slow corner by 0.072 ns (open). The latency
+     - The forwarded clock is defined in every mode. Sign-off of the routed top of 6088fea passes its clock
+       checks and its slack in every mode (setup +0.043 ns in ``func`` at the slow corner). The latency
        from ``core_clk_out`` to the mean arrival at the top's registers is 0.948 ns (slow) and 0.411 ns (fast)
-       on that layout (``make clock-tree``); the integration notes give 0.898 and 0.400 ns of 308f88f.
+       on that layout (``make clock-tree``), as the integration notes give them.
    * - R5
      - Bench run ``lines5`` passes.
    * - R6, R12
@@ -153,12 +153,12 @@ Status of the covering tests
        from the end of the first PLL reset on.
    * - R7
      - ``signoff run`` times ``shift`` at both levels with the scan ports' 20 ns budgets and passes (band of
-       f2b0625: setup +0.064 ns, hold +0.050 ns at the fast corner; top of 7c23590: +12.254 ns and +0.050 ns).
+       f2b0625: setup +0.064 ns, hold +0.050 ns at the fast corner; top of 6088fea: +12.270 ns and +0.050 ns; flat timing of that top +12.988 ns slow and +0.050 ns fast).
    * - R8
      - The scan shift simulation passed through every chain of the placed and routed netlists of 308f88f (band
        chains of 3,073, chip chains of 3,622 to 3,625 flops, 0.1% spread), and through both chains of the routed
        band of f2b0625 (3,072 and 3,072 flops, ``scripts/scan_shift.py --level ecf_band`` on its final netlist)
-       and through every chip chain of the top of 7c23590 (3,621 to 3,624 flops, ``make scan-shift-final``).
+       and through every chip chain of the top of 6088fea (3,621 to 3,624 flops, ``make scan-shift-final``).
    * - R9
      - Done: 40,133, 40,139 and 40,116 cells at 8, 9 and 10 cycles per pixel. A higher count saves no size, so
        the band runs at 8 cycles per pixel and the workload measures 57.5 Mpixel/s.
@@ -169,9 +169,8 @@ Status of the covering tests
      - Sign-off's IR at the top draws each band's power from the band's own run, and the top's total includes
        the four bands. The Liberty views that sign-off reads carry no power, and the hand-off views state each
        level's workload power as a static draw. The band of f2b0625 draws 53.63 mW over the measured part of
-       the workload and drops 1.244 mV on ``VDD`` and 0.756 mV on ``VSS``. The top of 7c23590 on that band
-       draws 252.1 mW and drops 0.638 mV on ``VDD`` and 0.766 mV on ``VSS`` (its sign-off run, which fails
-       only setup).
+       the workload and drops 1.244 mV on ``VDD`` and 0.756 mV on ``VSS``. The top of 6088fea on that band
+       draws 252.1 mW and drops 0.638 mV on ``VDD`` and 0.766 mV on ``VSS`` (its sign-off run, SIGNOFF PASS).
    * - R14
      - Bench run ``stalls`` with random ``flow_ready`` passes; ``flow_ready`` and ``cov_ready`` have a 3.0 ns
        budget inside the band.

@@ -14,11 +14,11 @@ Clocks
   must be clocked from ``core_clk_out``.
 - The lane budgets (3.9 ns on sample lanes, 3.5 ns on flow lanes, in and out) count from the mean clock arrival
   at our own registers. The chip's tree must therefore reach the registers at the far ends of the lanes as long
-  after ``core_clk_out`` as ours are. On the last final layout of the top (commit 308f88f, with bands at 10
-  cycles per pixel) the mean arrival at the top's core registers, from which the top's lane budgets count,
-  lies 0.898 ns behind ``core_clk_out`` at the slow corner and 0.400 ns at the fast corner. The bands'
-  registers, which hold the lanes' pin registers, lie 0.146 to 0.756 ns (slow) and 0.105 to 0.377 ns (fast)
-  behind it, and flat timing holds every band budget with those arrivals. The clock-tree check (``make
+  after ``core_clk_out`` as ours are. On the final layout of the top (commit 6088fea) the mean arrival at the
+  top's core registers, from which the top's lane budgets count, lies 0.948 ns behind ``core_clk_out`` at the
+  slow corner and 0.411 ns at the fast corner. The mean arrivals at the four bands' registers, which hold the
+  lanes' pin registers, lie between 0.157 ns ahead of it and 0.457 ns behind it (slow), and between 0.057 ns
+  ahead and 0.216 ns behind (fast), and flat timing holds every band budget with those arrivals. The clock-tree check (``make
   clock-tree``) reports these figures from the final layout.
 - ``pll_bypass`` and ``test_mode`` are static. They may change only while both ``ref_rst_n`` and ``core_rst_n``
   are asserted.

@@ -40,3 +40,6 @@ sixth_top_7c23590_routed,7c23590,ecf_top 5_3_route (ECO round r0 on its extracti
 sixth_top_7c23590_signoff,7c23590,ecf_top sign-off FAIL (slack: setup func slow),-0.072,-0.083,0.050,0,0,819788
 sixth_top_7c23590_flat,7c23590,flat timing FAIL (setup func slow; hold shift),-0.072,-0.083,-0.207,,,
 sixth_top_a85c593_eco_copy,a85c593,ecf_top 5_4_eco (on a copy of the routed top of 7c23590; r2 kept),0.038,0.000,0.050,,0,
+sixth_top_6088fea_eco,6088fea,ecf_top 5_4_eco (r2 kept),0.043,0.000,0.050,,0,
+sixth_top_6088fea_signoff,6088fea,ecf_top sign-off PASS (--record),0.043,0.000,0.050,0,0,820733
+sixth_top_6088fea_flat,6088fea,flat timing PASS,0.043,0.000,0.050,,,
