@@ -11,6 +11,11 @@ mux, the reset logic and a black-box PLL.
 
 *The routed band (`make picture`, from `build/ecf_band/6_final.def` of commit f2b0625).*
 
+![ecf_top routed: the top's column of cells on the west side, the four bands stacked east of it with 20 um channels between them, the PLL at the south-west corner](runs/ecf_top_routed.png)
+
+*The routed top (`make picture-top`, from `build/ecf_top/6_final.odb` of commit 6088fea): bands and PLL as
+their abstracts, supplies and the upper metals left out.*
+
 The specification is [doc/spec.rst](doc/spec.rst), with the interfaces in
 [doc/interface.rst](doc/interface.rst), the solver in [doc/solver.rst](doc/solver.rst), the
 constraints in [doc/constraints.rst](doc/constraints.rst) and the review table in
@@ -22,43 +27,40 @@ Figures name the commit and the run behind them. Timing is sign-off's: extracted
 300 ps of setup and 50 ps of hold uncertainty, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
 corners. The band runs at 8 cycles per pixel. Its figures come from its layout at commit f2b0625 and its whole
 sign-off run at commit 59b6f2f ([runs/sixth_pass.rst](runs/sixth_pass.rst)), which is **SIGNOFF PASS** with
-29 checks and the record compared; built again from an empty `build/` at commit 7c23590, the band came out the
-same and passed again. The top was laid out on that band at commit 7c23590, and its whole sign-off run
-(`--record`) passes 29 checks and fails one: setup in `func` at the slow corner, -0.072 ns at 2 of 9,225
-endpoints. The top is therefore **not signed off** at this commit. Its figures below are of that run. The
-flow of this commit gives the top's later ECO rounds a setup margin of 0.15 ns. Its ECO stage, run on a copy
-of that top's routed database in a folder of its own, keeps the second round at +0.038 ns of setup and +0.050
-ns of hold on its own extraction; final, GDS and sign-off have not run on it.
+29 checks and the record compared; built again from an empty `build/` at commit 7c23590, and signed off
+again at 6743f25, the band came out the same and passed. The top's figures come from its layout at commit
+6088fea on that band and its whole sign-off run (`--record`) at that commit, which is **SIGNOFF PASS** with
+30 checks; flat timing, the clock-tree check and every own check pass on that layout.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.064 ns in every mode; +0.578 ns typical and +0.815 ns fast in `func` and `bypass`, +0.483 and +0.732 in `shift`. Top: **-0.072 ns** in `func` at the slow corner (2 of 9,225 endpoints, `u_solver` stage 16 to the `butterfly_q` and `g_off` registers; FAIL), +2.587 ns typical and +3.359 ns fast in `func`, +12.254 ns slow in `bypass` and `shift`. Flat (`make flat-timing`): the same -0.072 ns (slow, `func`), every other mode and corner and every band budget met | band f2b0625; top 7c23590, its sign-off run; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| hold | 50 ps uncertainty at every corner | band: +0.050 ns (fast), +0.100 (typical), +0.167 (slow), every mode. Top: +0.050 ns (fast), +0.093 (typical), +0.160 (slow), every mode. Flat: **-0.135 ns** (fast) and **-0.207 ns** (slow) in `shift`, from `scan_in[3]` to the scan input of `u_solver/u_pipeline.g_stage[10].u_stage.out_x[5]_reg` (FAIL); +0.050 ns (fast) in `func` and `bypass` | band f2b0625; top 7c23590 |
+| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.064 ns in every mode; +0.578 ns typical and +0.815 ns fast in `func` and `bypass`, +0.483 and +0.732 in `shift`. Top: +0.043 ns in `func` at the slow corner (`u_solver` stage 16 to `butterfly_q`), +2.587 ns typical and +3.364 ns fast in `func`, +12.270 ns slow in `bypass` and `shift`. Flat (`make flat-timing`): +0.043 ns (slow, `func`), every other mode and corner and every band budget met | band f2b0625; top 6088fea, its sign-off run; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| hold | 50 ps uncertainty at every corner | band: +0.050 ns (fast), +0.100 (typical), +0.167 (slow), every mode. Top: +0.050 ns (fast), +0.093 (typical), +0.159 (slow), every mode. Flat: +0.050 ns (fast) in every mode, +0.146 ns (slow) in `bypass` and `shift`, +0.159 ns (slow) in `func`; no `scan_in` path among the 20 worst in `shift` (the 20th +0.052 ns fast, +0.180 ns slow) | band f2b0625; top 6088fea, its sign-off run and `make flat-timing` |
 | throughput | one pixel per 8 cycles per band, 57.5 Mpixel/s for four bands | 57.511 Mpixel/s at 8 cycles per pixel (the top's limit, at least 57.5, passes) | bench `workload`, band sign-off run of 59b6f2f and CI of d2a3582 |
 | solver latency | at most 448 cycles per band | 436 cycles | same |
 | eigenvector round trip | within 2,048 cycles of a window's last sample | 1,821 cycles (fourth band), within the 2,031 cycles that a band absorbs at 8 cycles per pixel | same, band testbench run `absorb` |
 | band size | about 16,000 cells (limit file: 32,000) | 40,154 synthesized, 37,727 by sign-off's count (buffers and ties aside), 50,721 placed after routing (909,356 um2); size check passes | band sign-off run of 59b6f2f |
-| top size | about 14,000 cells (limit file: 28,000) | 48,051 synthesized, 38,174 by sign-off's count (buffers and ties aside; size check passes), 53,403 on the final layout (819,788 um2) | top 7c23590, its sign-off run |
+| top size | about 14,000 cells (limit file: 28,000) | 48,051 synthesized, 38,174 by sign-off's count (buffers and ties aside; size check passes), 53,460 on the final layout (820,733 um2) | top 6088fea, its sign-off run |
 | band utilization | 52% on the final layout | 53.7% (`make targets-final`, PASS in its 50 to 54% window), sign-off's figure 65.1% | band f2b0625 |
 | outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (11.57 mm2, 1.457:1, `scripts/check_top_targets.py` on the top that CI places); band 2,398.56 x 1,009.26 um. At 52% the band (909,356 um2 of cells) needs 1,748,762 um2 free, 53,944 more than its 1,694,818; at 9,049 um2 a row of 3.78 um, six more rows give 51.99%, so band 2,398.56 x 1,031.94 um and die 2,817.60 x 4,195.80 um (11.82 mm2, 1.489:1) | CI of d2a3582, [runs/top_floorplan.rst](runs/top_floorplan.rst), [runs/band_floorplan.rst](runs/band_floorplan.rst), band sign-off run |
-| channels | at most 30 um, no cells | three channels of 20.00 um, none of 46,370 placed cells in them (CI); on the final top, none of 139,765 instances | CI of d2a3582; `make top-targets-final` on top 7c23590 (`scripts/check_top_targets.py`) |
-| pin edges | sample lanes west, flow lanes east, ring and reference south beside the PLL | band: 149 signal pins on their sides. Top: 136 west, 72 east and 42 south pins in place, the south pins at x 187.58 to 382.18 um between the PLL (162.40 um) and the foot of `u_band3` (386.40 um) | `make targets-final` on band f2b0625; CI of d2a3582 and `make top-targets-final` on top 7c23590 |
-| scan | full scan, chains within 10% | routed band: 2 chains of 3,072 flops, one lockup latch fed by a synchronizer's last stage, shifted whole (`scripts/scan_shift.py --level ecf_band` on the final netlist). Chip: 8 chains of 3,621 to 3,624 flops (spread 0.1%), 28,971 flops, each top segment of 549 flops in front of one band chain, shifted whole | `make targets-final` and `make scan-shift-final` on band f2b0625 and top 7c23590 |
+| channels | at most 30 um, no cells | three channels of 20.00 um, none of 46,370 placed cells in them (CI); on the final top, none of 139,781 instances | CI of d2a3582; `make top-targets-final` on top 6088fea (`scripts/check_top_targets.py`) |
+| pin edges | sample lanes west, flow lanes east, ring and reference south beside the PLL | band: 149 signal pins on their sides. Top: 136 west, 72 east and 42 south pins in place, the south pins at x 187.58 to 382.18 um between the PLL (162.40 um) and the foot of `u_band3` (386.40 um) | `make targets-final` on band f2b0625; CI of d2a3582 and `make top-targets-final` on top 6088fea |
+| scan | full scan, chains within 10% | routed band: 2 chains of 3,072 flops, one lockup latch fed by a synchronizer's last stage, shifted whole (`scripts/scan_shift.py --level ecf_band` on the final netlist). Chip: 8 chains of 3,621 to 3,624 flops (spread 0.1%), 28,971 flops, each top segment of 549 flops in front of one band chain, shifted whole | `make targets-final` and `make scan-shift-final` on band f2b0625 and top 6088fea |
 | coverage | 90% of lines and branches at each level | band 99.88% and 99.73%; top 99.26% and 97.81% | band sign-off run of 59b6f2f; top in CI of d2a3582 |
 | mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20 (survivors 12, 91 and 105); top 29 of 30, 18 of 20 (survivors 13, 100 and 102) | same, [runs/mutants.rst](runs/mutants.rst) |
 | bench time | twelve runs under 40 s together | top 19.6 s of RTL simulation (sign-off's `rtl_simulation_s`) in CI of d2a3582 at the lowest priority beside a layout; band 3.7 s (workload run alone) | CI of d2a3582, band sign-off run of 59b6f2f |
-| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VDD 1.24 mV (0.104%), VSS 0.756 mV (0.063%). Top: VDD 0.638 mV (0.053%), VSS 0.766 mV (0.064%), `VDDA` 0.236 mV (0.020%; `make keepout-final`: 0.236 mV at 4 mA against 24 mV) | band sign-off run of 59b6f2f; top 7c23590 |
-| power | (reported) | band 53.63 mW over the measured part of the workload, typical corner (46.28 mW at 10 cycles per pixel); top 252.1 mW with each band at its own 53.63 mW (219.5 mW at 10 cycles per pixel) | band sign-off run of 59b6f2f; top 7c23590 |
-| DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,100 instances), 0 antenna nets, 0 router violations; the kit's antenna deck without the credit for diodes joined only on a higher metal finds no marker either. Top: 0 DRC markers (590 KLayout rules; sign-off runs no extra deck above 10,000 cells), LVS clean (139,769 instances, 57,271 nets), 0 antenna nets, 0 router violations | band sign-off run of 59b6f2f; top 7c23590; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590). Top **SIGNOFF FAIL**: 29 passed, `slack` failed (the setup miss above); its record was written by that run. `four-state`, `scan-shift-final`, `keepout-final`, `targets-final` and `top-targets-final` pass on that layout; `flat-timing` fails (setup above, and hold in `shift`); `clock-tree` passes (forwarded clock 0.948 ns slow and 0.411 ns fast ahead of the top's core registers); the hand-off was not run to the end | band sign-off runs of 59b6f2f and 7c23590; top 7c23590; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VDD 1.24 mV (0.104%), VSS 0.756 mV (0.063%). Top: VDD 0.638 mV (0.053%), VSS 0.766 mV (0.064%), `VDDA` 0.236 mV (0.020%; `make keepout-final`: 0.236 mV at 4 mA against 24 mV) | band sign-off run of 59b6f2f; top 6088fea |
+| power | (reported) | band 53.63 mW over the measured part of the workload, typical corner (46.28 mW at 10 cycles per pixel); top 252.1 mW with each band at its own 53.63 mW (219.5 mW at 10 cycles per pixel) | band sign-off run of 59b6f2f; top 6088fea |
+| DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,100 instances), 0 antenna nets, 0 router violations; the kit's antenna deck without the credit for diodes joined only on a higher metal finds no marker either. Top: 0 DRC markers (590 KLayout rules; sign-off runs no extra deck above 10,000 cells), LVS clean (139,785 instances, 57,322 nets), 0 antenna nets, 0 router violations | band sign-off run of 59b6f2f; top 6088fea; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590 and 6743f25). Top **SIGNOFF PASS** (30 checks; `--record`, so its record was written, not compared). `four-state`, `scan-shift-final`, `keepout-final`, `targets-final`, `top-targets-final`, `flat-timing` and `clock-tree` (forwarded clock 0.948 ns slow and 0.411 ns fast ahead of the top's core registers) pass on that layout, and `make handoff` gathers its views | band sign-off runs of 59b6f2f, 7c23590 and 6743f25; top 6088fea; `make signoff` of 6088fea (own checks) ; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
 
 ## Status
 
 Closed: the specification, interfaces and review table; the reference model and its cases; the RTL of every
 unit at full size, with the band at 8 cycles per pixel; both testbenches; coverage and mutants at both levels;
 constraints for every mode; the band from its RTL through clock tree, routing, antenna repair, ECO, fill, GDS
-and its views, signed off at this commit; the top from its RTL to GDS on this band, with every sign-off check
-but setup passing; the project's own checks of the band (utilization, macros, halos, pin sides, chains, layers)
+and its views, signed off; the top from its RTL to GDS on this band, signed off, with flat timing and the
+clock-tree check met and its hand-off views gathered; the project's own checks of the band (utilization, macros, halos, pin sides, chains, layers)
 and of the top (outline, channels, pin edges) in CI and on the final layout, scan shift through every chip
 chain, the PLL keep-out and the four-state reset run.
 
@@ -74,19 +76,6 @@ reset is asserted, and the band runs at 8 cycles per pixel (commit 2299e2b, [run
 
 Open, in the order we will take them:
 
-- The top is not signed off (`signoff/pending`, row `top-layout`). The layout of 7c23590 misses setup in
-  `func` at the slow corner by 0.072 ns at 2 of 9,225 endpoints. Its ECO's second round timed +0.051 ns on the
-  resizer's estimate and -0.092 ns on its own extraction, so the first round was kept. This commit gives the
-  rounds after the first a setup margin of 0.15 ns (`flow/ecf_top/eco.tcl`). The ECO stage with it, run on
-  a copy of the routed database, repeated the first round exactly and kept a second round at +0.038 ns of
-  setup and +0.050 ns of hold on its extraction ([runs/sixth_pass.rst](runs/sixth_pass.rst)). The top's ECO stage again from its routed database, its
-  sign-off with the record compared, flat timing, the clock-tree check, the hand-off and then `make signoff`
-  from a clean checkout are the next work (on 7c23590 the clock-tree check passed).
-- Flat timing of the top of 7c23590 misses hold in `shift` from `scan_in[3]` into a solver scan flop by
-  0.135 ns (fast) and 0.207 ns (slow), where the top's own sign-off meets it (+0.050 ns). The top's ECO gives
-  the chip inputs 0.5 ns of hold margin in `bypass` and `shift` for this gap (`flow/ecf_top/eco.tcl`), which
-  no longer covers it; why flat timing reads the capture clock later than the top's own run is not known
-  yet.
 - The top's detailed routing took 88 minutes (5,262 s, 25,137 violations after the first pass) with Metal2
   at 0.5, against 16 minutes for the band.
 - Some registers of the solver pipeline's stages 9 to 15 stand far from the rest of their stage, and the tree
@@ -136,8 +125,8 @@ through placement (stopping on an unconstrained endpoint, a constraint that matc
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
 netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets. It also
 places the top on views of the placed band, under `build/ci`, and holds it to its outline, channel and pin edge
-targets with `scripts/check_top_targets.py`. A clean clone of commit a85c593 passed it with an empty HOME in
-15 min 45 s, run at low priority beside an 8-thread ECO run and flat timing.
+targets with `scripts/check_top_targets.py`. A clean clone of commit 6743f25 passed it with an empty HOME in
+17 min 52 s, run at the lowest priority beside `make signoff` (the band's sign-off at 8 jobs).
 
 `make band-final band-abstract top-final top-abstract` builds the band from its RTL to GDS and its views, then
 the top with four copies of the band's abstract, and its own views. `make handoff` builds them and gathers
