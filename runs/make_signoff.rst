@@ -482,3 +482,35 @@ each with its own ``--out``:
   this size, and the band's own run passed them).
 - ``signoff run signoff/ecf_top.toml --release -j 6``: ``SIGNOFF PASS ecf_top: 31 passed; not applicable:
   frozen, rebuilt, faults``, levels included; ``rtl_simulation_s`` 22.2 s beside the band's run.
+
+Run at commit ``6743f25``: every line PASS, on the built layouts
+----------------------------------------------------------------
+
+Commit ``6743f25`` holds the sixth pass's design: the band of commit ``f2b0625`` and the top whose ECO stage
+was rebuilt at commit ``6088fea`` (``runs/sixth_pass.rst``, "The top of 6088fea"). ``make
+signoff`` ran in the working tree on the ``build/`` that held those layouts, from 05:48 to 07:21, so every
+stage was up to date and no layout stage ran again: the run is the two whole sign-off runs, the project's own
+checks and the hand-off. It is not a rebuild from a clean checkout; the last of those that passed every line
+is the run of ``8409824`` above, resumed at ``308f88f``, with the bands at 10 cycles per pixel. Beside it ran CI on a clean clone of
+the same commit (17 min 52 s, passed) at the lowest priority.
+
+``build/signoff/summary.txt`` of the run, and ``make signoff`` exited 0::
+
+    ecf_band PASS
+    ecf_top PASS
+    four-state PASS
+    scan-shift-final PASS
+    keepout-final PASS
+    targets-final PASS
+    top-targets-final PASS
+    flat-timing PASS
+    clock-tree PASS
+    handoff PASS
+
+- ``ecf_band``: ``SIGNOFF PASS ecf_band: 29 passed``, record 20 of 20, in about 46 minutes beside CI (its DRC ended at 2,760 s).
+- ``ecf_top``: ``SIGNOFF PASS ecf_top: 31 passed; not applicable: frozen, rebuilt, faults``, record 20 of 20
+  against the figures that the top's ``--record`` run of ``6088fea`` wrote.
+- ``flat-timing``: setup +0.043 ns (slow ``func``), +12.988 ns (slow ``bypass`` and ``shift``), +3.606 ns (fast
+  ``func``); hold +0.050 ns (fast, every mode), +0.146 ns (slow ``bypass`` and ``shift``), +0.159 ns (slow
+  ``func``); every band budget met.
+- ``clock-tree``: the top's core registers 0.948 ns (slow) and 0.411 ns (fast) behind ``core_clk_out``.

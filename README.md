@@ -52,7 +52,7 @@ again at 6743f25, the band came out the same and passed. The top's figures come 
 | static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VDD 1.24 mV (0.104%), VSS 0.756 mV (0.063%). Top: VDD 0.638 mV (0.053%), VSS 0.766 mV (0.064%), `VDDA` 0.236 mV (0.020%; `make keepout-final`: 0.236 mV at 4 mA against 24 mV) | band sign-off run of 59b6f2f; top 6088fea |
 | power | (reported) | band 53.63 mW over the measured part of the workload, typical corner (46.28 mW at 10 cycles per pixel); top 252.1 mW with each band at its own 53.63 mW (219.5 mW at 10 cycles per pixel) | band sign-off run of 59b6f2f; top 6088fea |
 | DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,100 instances), 0 antenna nets, 0 router violations; the kit's antenna deck without the credit for diodes joined only on a higher metal finds no marker either. Top: 0 DRC markers (590 KLayout rules; sign-off runs no extra deck above 10,000 cells), LVS clean (139,785 instances, 57,322 nets), 0 antenna nets, 0 router violations | band sign-off run of 59b6f2f; top 6088fea; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590 and 6743f25). Top **SIGNOFF PASS** (30 checks; `--record`, so its record was written, not compared). `four-state`, `scan-shift-final`, `keepout-final`, `targets-final`, `top-targets-final`, `flat-timing` and `clock-tree` (forwarded clock 0.948 ns slow and 0.411 ns fast ahead of the top's core registers) pass on that layout, and `make handoff` gathers its views | band sign-off runs of 59b6f2f, 7c23590 and 6743f25; top 6088fea; `make signoff` of 6088fea (own checks) ; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590 and 6743f25). Top **SIGNOFF PASS**: 30 checks at 6088fea (`--record`), 31 at 6743f25 with the record compared (20 of 20). `make signoff` of 6743f25 passes every line: `four-state`, `scan-shift-final`, `keepout-final`, `targets-final`, `top-targets-final`, `flat-timing`, `clock-tree` (forwarded clock 0.948 ns slow and 0.411 ns fast ahead of the top's core registers) and `handoff` | band sign-off runs of 59b6f2f, 7c23590 and 6743f25; top 6088fea and 6743f25; [runs/make_signoff.rst](runs/make_signoff.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst) |
 
 ## Status
 
@@ -64,9 +64,11 @@ clock-tree check met and its hand-off views gathered; the project's own checks o
 and of the top (outline, channels, pin edges) in CI and on the final layout, scan shift through every chip
 chain, the PLL keep-out and the four-state reset run.
 
-The last `make signoff` run that passed every line was of commit 308f88f, with the bands at 10 cycles per pixel
-([runs/make_signoff.rst](runs/make_signoff.rst)). The design of this commit changes the band's RTL, so that run
-no longer stands for it.
+`make signoff` passed every line at commit 6743f25 on the built layouts of this design (both whole sign-off
+runs with their records compared, every own check and the hand-off; no layout stage ran again). The last
+`make signoff` from a clean checkout that passed every line was that of commit 8409824, resumed at 308f88f,
+with the bands at 10 cycles per pixel ([runs/make_signoff.rst](runs/make_signoff.rst)); the design of this commit has not been rebuilt from
+a clean checkout.
 
 **RTL freeze** was declared at commit d8089e4. RTL changes since then, each with its reason: the solver's
 `code_bits` became a packed array (commit 79a416d), because the rtl check could not pair the registers that
