@@ -514,3 +514,10 @@ the same commit (17 min 52 s, passed) at the lowest priority.
   ``func``); hold +0.050 ns (fast, every mode), +0.146 ns (slow ``bypass`` and ``shift``), +0.159 ns (slow
   ``func``); every band budget met.
 - ``clock-tree``: the top's core registers 0.948 ns (slow) and 0.411 ns (fast) behind ``core_clk_out``.
+
+After it, the release bars ran whole on its results, side by side, each with its own ``--out`` (07:22 to 07:52):
+
+- ``signoff run signoff/ecf_band.toml --release -j 7``: ``SIGNOFF PASS ecf_band: 29 passed; not applicable:
+  frozen, rebuilt, levels, goals, faults``, record 20 of 20, lock included.
+- ``signoff run signoff/ecf_top.toml --release -j 7``: ``SIGNOFF PASS ecf_top: 31 passed; not applicable:
+  frozen, rebuilt, faults``, record 20 of 20, levels included.

@@ -52,7 +52,7 @@ again at 6743f25, the band came out the same and passed. The top's figures come 
 | static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VDD 1.24 mV (0.104%), VSS 0.756 mV (0.063%). Top: VDD 0.638 mV (0.053%), VSS 0.766 mV (0.064%), `VDDA` 0.236 mV (0.020%; `make keepout-final`: 0.236 mV at 4 mA against 24 mV) | band sign-off run of 59b6f2f; top 6088fea |
 | power | (reported) | band 53.63 mW over the measured part of the workload, typical corner (46.28 mW at 10 cycles per pixel); top 252.1 mW with each band at its own 53.63 mW (219.5 mW at 10 cycles per pixel) | band sign-off run of 59b6f2f; top 6088fea |
 | DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,100 instances), 0 antenna nets, 0 router violations; the kit's antenna deck without the credit for diodes joined only on a higher metal finds no marker either. Top: 0 DRC markers (590 KLayout rules; sign-off runs no extra deck above 10,000 cells), LVS clean (139,785 instances, 57,322 nets), 0 antenna nets, 0 router violations | band sign-off run of 59b6f2f; top 6088fea; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590 and 6743f25). Top **SIGNOFF PASS**: 30 checks at 6088fea (`--record`), 31 at 6743f25 with the record compared (20 of 20). `make signoff` of 6743f25 passes every line: `four-state`, `scan-shift-final`, `keepout-final`, `targets-final`, `top-targets-final`, `flat-timing`, `clock-tree` (forwarded clock 0.948 ns slow and 0.411 ns fast ahead of the top's core registers) and `handoff` | band sign-off runs of 59b6f2f, 7c23590 and 6743f25; top 6088fea and 6743f25; [runs/make_signoff.rst](runs/make_signoff.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590 and 6743f25). Top **SIGNOFF PASS**: 30 checks at 6088fea (`--record`), 31 at 6743f25 with the record compared (20 of 20). The release bars (`--release`) pass at both levels at 6743f25. `make signoff` of 6743f25 passes every line: `four-state`, `scan-shift-final`, `keepout-final`, `targets-final`, `top-targets-final`, `flat-timing`, `clock-tree` (forwarded clock 0.948 ns slow and 0.411 ns fast ahead of the top's core registers) and `handoff` | band sign-off runs of 59b6f2f, 7c23590 and 6743f25; top 6088fea and 6743f25; [runs/make_signoff.rst](runs/make_signoff.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst) |
 
 ## Status
 
