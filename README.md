@@ -127,8 +127,8 @@ through placement (stopping on an unconstrained endpoint, a constraint that matc
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
 netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets. It also
 places the top on views of the placed band, under `build/ci`, and holds it to its outline, channel and pin edge
-targets with `scripts/check_top_targets.py`. A clean clone of commit 6743f25 passed it with an empty HOME in
-17 min 52 s, run at the lowest priority beside `make signoff` (the band's sign-off at 8 jobs).
+targets with `scripts/check_top_targets.py`. A clean clone of commit 8caba44 passed it with an empty HOME in
+12 min 38 s on an otherwise idle machine (6743f25: 17 min 52 s at the lowest priority beside `make signoff`).
 
 `make band-final band-abstract top-final top-abstract` builds the band from its RTL to GDS and its views, then
 the top with four copies of the band's abstract, and its own views. `make handoff` builds them and gathers
