@@ -392,7 +392,8 @@ from the registers in every ``ref_clk`` cycle while the band's synchronized ``cf
 otherwise. The core domain copies the snapshot at every core edge while its synchronized reset is asserted,
 the last time at the edge that releases it, and holds its copy while it runs. The band's core reset is
 released only after its ring domain has seen ``cfg_rst_n`` high, so the snapshot is frozen before the core's
-last copy. At the top, the bands' release edge is the ``core_clk_out`` edge at which ``core_rst_out_n`` rises.
+last copy. At the top, in ``func`` and ``bypass``, the bands' release edge is the ``core_clk_out`` edge at which
+``core_rst_out_n`` rises; in ``test_mode`` the outcome is free.
 
 - A write to ``LINES``, ``RANK`` or ``FLOW_SHIFT`` takes effect at the end of the next ``core_rst_n`` pulse.
   A reset of the core domain by lock loss or ``ref_rst_n`` alone does not reload the snapshot.
@@ -421,9 +422,10 @@ Requests that meet
      - free: the band applies the old or the new value
    * - configuration copy
      - ``ref_rst_n`` asserted before, at or after the core edge that releases the band's core reset (at the
-       top, the edge at which ``core_rst_out_n`` rises)
+       top, in ``func`` and ``bypass``, the edge at which ``core_rst_out_n`` rises)
      - before: the reset values. After: the written values, kept until the next ``core_rst_n`` pulse. At the
-       edge itself each bit of the copy takes its written or its reset value, so a field can hold neither
+       edge itself each bit of the copy takes its written or its reset value, so a field can hold neither. At
+       the top in ``test_mode`` the outcome is free
    * - divider registers
      - write while ``PLL_CTRL.RESET`` = 0
      - ignored, ``ACK`` = 0

@@ -161,8 +161,8 @@ window, because the line buffer holds no fifth line. A band absorbs less than th
 waits until the projection's last pixel of c has finished with its eigenvectors (Line buffer schedule), and
 projection start, the last read and the buffer's release take 17 cycles of the 256 x CPP. At CPP 8,
 eigenvectors whose last beat comes up to 2,031 cycles after the window's last sample therefore cost nothing,
-and each cycle beyond that holds ``samp_ready`` low for one more cycle at the end of line c+4 and adds one to
-``STALLS``.
+and each cycle beyond that holds ``samp_ready`` low for one more cycle in line c+4 (at its end for the first 23
+cycles beyond, at its start for the rest) and adds one to ``STALLS``.
 
 .. list-table:: Round trip at CPP 8 with all four windows closing in one cycle
    :header-rows: 1

@@ -834,8 +834,9 @@ module ecf_band_tb;
   endtask
 
   // ABSORBED EIGENVECTOR WAIT
-  // Pixel 255 of line c+4 waits for the cycles by which the eigenvectors of center c come later than
-  // ABSORB_LIMIT after the window's last sample, and the lane loses exactly those cycles before line c+5.
+  // Line c+4 is held for the cycles by which the eigenvectors of center c come later than ABSORB_LIMIT
+  // after the window's last sample (at its end for the first 23, at its start for the rest), and the lane
+  // loses exactly those cycles before line c+5.
   // Cycles that the lane lost between that sample and the end of line c+4 count against the wait, so the
   // two centers after a stall absorb it.
   function automatic longint stall_expected(input int window);
