@@ -81,7 +81,7 @@ CI_JOBS := 6
 CI_BAND := $(CI_OUT)/flow/ecf_band
 CI_TOP := $(CI_OUT)/flow/ecf_top
 
-ci: ci-model ci-function-ecf_band ci-function-ecf_top ci-early ci-targets
+ci: ci-model antenna-cases ci-function-ecf_band ci-function-ecf_top ci-early ci-targets
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/tests
@@ -386,6 +386,22 @@ targets-final: $(BAND)/6_final.odb
 top-targets-final: $(TOP)/6_final.odb
 	openroad -python -no_init -exit scripts/check_top_targets.py $(TOP)/6_final.odb
 
+# Antennas on the top's GDS, with the bands and SRAMs inside, by the kit's deck with a diode's credit taken
+# layer by layer (scripts/antenna_strict.py). antenna-cases holds the check to three drawn gates: it must
+# flag the bare one and the one whose diode only Metal4 joins, and pass the one whose diode Metal1 joins.
+ANTENNA := build/antenna
+.PHONY: antenna-strict antenna-cases
+antenna-strict: $(TOP)/6_final.gds
+	python3 scripts/antenna_strict.py $(TOP)/6_final.gds --top ecf_top --work $(ANTENNA)/ecf_top --threads $(THREADS)
+
+antenna-cases:
+	@mkdir -p $(ANTENNA)/cases
+	$(PYTHON_EXE) scripts/antenna_cases.py $(ANTENNA)/cases/cases.gds
+	@if python3 scripts/antenna_strict.py $(ANTENNA)/cases/cases.gds --top antenna_cases --work $(ANTENNA)/cases; then \
+	  echo "FAIL: the check passed the bare gate"; exit 1; fi
+	@python3 -c 'import json, sys; cells = {i["cell"] for i in json.load(open(sys.argv[1]))["items"]}; \
+	  print("flagged:", sorted(cells)); sys.exit(0 if cells == {"bare", "diode_high"} else 1)' $(ANTENNA)/cases/summary.json
+
 # Scan shift through every chain of the placed netlists.
 .PHONY: scan-shift scan-shift-final
 scan-shift: $(BAND)/3_place.odb $(TOP)/3_place.odb
@@ -423,7 +439,8 @@ clock-tree:
 # Each step's verdict goes to build/signoff/summary.txt, and make fails at the end if any step failed.
 SIGNOFF_JOBS := 8
 SUMMARY := build/signoff/summary.txt
-OWN_CHECKS := four-state scan-shift-final keepout-final targets-final top-targets-final flat-timing clock-tree
+OWN_CHECKS := four-state scan-shift-final keepout-final targets-final top-targets-final flat-timing clock-tree \
+  antenna-strict
 
 .PHONY: signoff signoff-levels signoff-band signoff-top $(addprefix own-,$(OWN_CHECKS))
 # The band's sign-off runs beside the top's build (-j2); the top's waits for it, since the top's drc and lvs

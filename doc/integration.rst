@@ -49,6 +49,11 @@ Floorplan and power
 - ``VDD`` and ``VSS`` are fed at both ends of every TopMetal2 strap at the west and east die edges.
 - ``VDDA`` (1.2 V, 4 mA) is fed at the south end of its own TopMetal2 straps and must never be joined to ``VDD``.
   Nothing may route over the PLL and its 20 um halo below TopMetal2.
+- Antennas: the LEF views state no antenna figures. Inside each level, every gate that an input pin drives
+  has an antenna diode (``sg13g2_antennanp``) beside it, so a wire that the chip brings to an input pin
+  meets a protected gate; each output pin is driven by a cell inside the level. At the top, each band input
+  pin and each gate that a band or the PLL drives has a diode beside it, and each SRAM input inside a band
+  has one beside its pin.
 
 Hand-off
 --------

@@ -40,7 +40,11 @@ set balanced_blocks {}
 set ref_clock_modes {shift}
 
 # ROUTING
-set antenna_blocks {}
+# Antenna diodes before routing (flow/lib/cts_repair.tcl): beside each SRAM input pin and each gate that an
+# input port drives. No block drives a gate here.
+set antenna_input_pins $sram_masters
+set antenna_output_loads {}
+set antenna_port_loads 1
 set grt_setup_options {}
 # Global-route room kept free on each layer: Metal2 carries most pin access.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -54,8 +54,12 @@ set ref_bypass_port pll_bypass         ;# selects ref_clk at the mux while it is
 set ref_clock_modes {bypass shift}
 
 # ROUTING
-# Hardened blocks whose pins get antenna diodes before routing.
-set antenna_blocks {ecf_band}
+# Antenna diodes before routing (flow/lib/cts_repair.tcl): beside each band input pin, each gate that a
+# band or the PLL drives, and each gate that an input port drives. The PLL's inputs get none: it has no
+# layout, and its keep-out has no rows.
+set antenna_input_pins {ecf_band}
+set antenna_output_loads {ecf_band ecf_pll}
+set antenna_port_loads 1
 # Setup repair at global routing took over 20 minutes on the top without finishing a pass; there it
 # works on the worst 10% of the failing endpoints only.
 set grt_setup_options {-repair_tns 10}

@@ -28,11 +28,30 @@ foreach pin $clock_root_pins {
 }
 detailed_placement
 
-# BLOCK PIN ANTENNAS
-# A hardened block's abstract states no antenna values, so the router can leave a long wire on a gate
-# inside the block, or on a gate that the block drives, with check_antennas clean. A diode goes beside
-# each input pin of the block, and beside each gate that one of its outputs drives.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+remove_rebuffer_chains
+# Hold repair takes the shortest delay cell. On the band's port registers the hold window at the fast
+# corner is narrower than what the longer cells add at the slow corner, where the pin budget has no room.
+set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+guard_macro_hold
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+
+# ANTENNA DIODES
+# The rule sums the metal on a gate's net, layer by layer, and counts a diode or a driver only where metal
+# no higher than the layer judged joins it to the gate. check_antennas reads the views, and three kinds of
+# gate can break the rule in the GDS while it stays clean:
+# - gates inside a hardened block, whose abstract states no antenna values. A diode goes beside each input
+#   pin of the masters in antenna_input_pins; inside the level, beside each gate that an input port drives
+#   (antenna_port_loads), where the wire of the level above ends;
+# - gates that a master in antenna_output_loads drives, whose driver lies inside it or, for a black box,
+#   nowhere in the GDS. A diode goes beside each of them;
+# - an SRAM's inputs, whose own wire takes part of the limit beyond what its LEF states. Its masters stand
+#   in antenna_input_pins.
+# Each diode is placed at its pin or gate and legalized beside it, after the repairs, so that a repair
+# buffer doesn't stand between a diode and its pin.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -43,40 +62,52 @@ proc add_diode {net x y} {
   [$inst findITerm A] connect $net
   incr ::diodes
 }
+proc signal_net {net} {
+  return [expr {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}}]
+}
+# The gates on a net, without blocks, macros and diodes.
+proc gate_loads {net} {
+  set loads {}
+  foreach load [$net getITerms] {
+    set master [[$load getInst] getMaster]
+    if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne [$::diode_master getName]} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+set diode_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ni $antenna_blocks} {
+  set master [[$inst getMaster] getName]
+  if {$master ni $antenna_input_pins && $master ni $antenna_output_loads} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    if {![signal_net $net]} {
       continue
     }
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && $master in $antenna_input_pins} {
       set box [$iterm getBBox]
       add_diode $net [$box xMin] [$box yMin]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y
-        }
-      }
+    } elseif {[$iterm isOutputSignal] && $master in $antenna_output_loads} {
+      lappend diode_gates {*}[gate_loads $net]
     }
   }
 }
-puts "block pin antennas: $diodes diodes"
-detailed_placement
-
-# TIMING REPAIR
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-remove_rebuffer_chains
-# Hold repair takes the shortest delay cell. On the band's port registers the hold window at the fast
-# corner is narrower than what the longer cells add at the slow corner, where the pin budget has no room.
-set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-guard_macro_hold
-repair_timing -hold -hold_margin 0.05
+if {$antenna_port_loads} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && [signal_net $net]} {
+      lappend diode_gates {*}[gate_loads $net]
+    }
+  }
+}
+foreach load [lsort -unique $diode_gates] {
+  lassign [[$load getInst] getLocation] x y
+  add_diode [$load getNet] $x $y
+}
+puts "antenna diodes: $diodes diodes"
 detailed_placement
 check_placement -verbose
 global_connect
