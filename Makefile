@@ -148,7 +148,7 @@ $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),4_cts,4_1_cts,flow/lib/ct
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_1_grt,4_cts,flow/lib/global_route.tcl,flow/lib/mode_hold.tcl))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_2_route,5_1_grt,flow/lib/detail_route.tcl,))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_3_route,5_2_route,flow/lib/antenna_route.tcl,))
-$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_4_eco,5_3_route,flow/lib/eco_corners.tcl,flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/scan_names.tcl flow/lib/route_rc.tcl flow/lib/block_eco.tcl flow/ecf_band/eco.tcl))
+$(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),5_4_eco,5_3_route,flow/lib/eco_corners.tcl,flow/lib/eco_round.tcl flow/lib/eco_slew.tcl flow/lib/extract.tcl flow/lib/scan_names.tcl flow/lib/route_rc.tcl flow/lib/block_eco.tcl flow/ecf_band/eco.tcl))
 $(eval $(call STAGE,$(BAND),$(BAND_ENV),$(BAND_INPUTS),6_final,5_4_eco,flow/lib/final.tcl,))
 
 # GDS

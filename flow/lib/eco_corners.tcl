@@ -90,6 +90,22 @@ while {1} {
 }
 puts "eco: $best kept"
 
+# MACRO INPUT SLEW (flow/lib/eco_slew.tcl), where the level sets eco_macro_slew_bound
+# A macro input over the bound on the kept database's extraction gets a buffer beside it. The result is
+# timed on its own extraction and kept in place of the round.
+if {[info exists eco_macro_slew_bound]} {
+  file delete -force $build_dir/eco/slew.odb
+  exec env ECO_IN=eco/$best ECO_OUT=eco/slew openroad -no_init -exit flow/lib/eco_slew.tcl >@ stdout 2>@ stderr
+  if {[file exists $build_dir/eco/slew.odb]} {
+    run_round slew ""
+    set figures [read_figures slew]
+    puts [format "eco: slew setup %.3f ns, TNS %.3f ns, hold %.3f ns, %d clock pins near the slew bound" \
+      [dict get $figures wns] [dict get $figures tns] [dict get $figures hold] [dict get $figures slow_clock_pins]]
+    set best slew
+    puts "eco: slew kept"
+  }
+}
+
 # THE KEPT DATABASE
 foreach suffix {odb v spef} {
   file copy -force $build_dir/eco/$best.$suffix $build_dir/5_4_eco.$suffix

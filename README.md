@@ -122,7 +122,9 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the band's flow
+It runs the model tests, the strict antenna check on three drawn gates (`make antenna-cases`: it must flag a
+bare gate and one whose diode only Metal4 joins, and pass one whose diode Metal1 joins),
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the band's flow
 through placement (stopping on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
 netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets. It also
@@ -135,6 +137,10 @@ the top with four copies of the band's abstract, and its own views. `make handof
 the hand-off views under `build/handoff`. Every stage saves a database under `build/` and is redone when the
 content of its inputs changes. `make signoff` rebuilds every level to GDS, runs `signoff run` whole on each,
 then the project's own checks (`four-state`, `scan-shift-final`, `keepout-final`, `targets-final`,
-`top-targets-final`, `flat-timing`, `clock-tree`), and writes each verdict to `build/signoff/summary.txt`. It
+`top-targets-final`, `flat-timing`, `clock-tree`, `antenna-strict`), and writes each verdict to
+`build/signoff/summary.txt`. `antenna-strict` (`scripts/antenna_strict.py`) runs a copy of the kit's KLayout
+antenna deck on the top's GDS, bands and SRAMs inside, in which a diode or driver counts for a layer only where
+metal no higher than that layer joins it to the gate, where the kit's deck counts it wherever it joins the
+net. It fails on any marker. It
 fails unless every line says PASS. It takes several hours (3 h 19 min for commit de7e2cc on a machine with 15 cores and little
 else running), most of it in the top's global and detailed routing and the DRC decks, and runs outside CI. The GDS streamer needs KLayout's Python module (`PYTHON_EXE`).
