@@ -18,15 +18,6 @@ set clock_tree_built 1
 # The typical corner is loaded for the clock-pin slew, which sign-off bounds there.
 read_timing_views {slow fast typ}
 read_db $build_dir/$eco_in.odb
-read_constraints
-# The nets that the repair changes are timed on their global routes, with the level's capacitance scale.
-source flow/lib/route_rc.tcl
-scale_layer_rc
-set_routing_layers -signal $signal_layers
-set_dont_use $kit_dont_use
-set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set_propagated_clock [all_clocks]
-
 # PARASITICS AT EACH CORNER
 # Repair on the kit's nominal extraction left the top 0.5 ns short of sign-off's setup slack, so each corner
 # reads it with sign-off's capacitance scale (flow/lib/flow.tcl).
@@ -35,6 +26,19 @@ proc read_corner_parasitics {stage spef} {
     openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
   read_scaled_spef $spef [dict keys $::rc_scale]
 }
+
+# The constraints are read on the extracted parasitics, as sign-off reads them: at_mean_arrival picks the
+# register nearest the mean clock arrival as the port budgets' reference, and on ideal wires it picks one
+# that the routed tree reaches earlier than sign-off's pick.
+read_corner_parasitics $eco_in $build_dir/$eco_in.spef
+read_constraints
+# The nets that the repair changes are timed on their global routes, with the level's capacitance scale.
+source flow/lib/route_rc.tcl
+scale_layer_rc
+set_routing_layers -signal $signal_layers
+set_dont_use $kit_dont_use
+set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_propagated_clock [all_clocks]
 
 # Register clock pins whose slew at the typical corner comes within 5 ps of sign-off's 150 ps. The pins
 # over it after the top's second-pass routing hung on 16-drive leaf buffers, on their nets' far ends.
@@ -63,7 +67,6 @@ proc write_round_figures {name} {
   return $figures
 }
 
-read_corner_parasitics $eco_in $build_dir/$eco_in.spef
 set figures [write_round_figures $eco_name]
 if {$eco_out eq ""} {
   exit
