@@ -15,11 +15,9 @@ scale_layer_rc
 
 # INCREMENTAL ROUTES
 # An incremental route reroutes only the nets that a repair touched. On the sixth-pass top with Metal2 at
-# 0.65, the one after the timing repair ended with overflow (GRT-0116) and wrote no report. Should one stop
-# so, a full route with congestion allowed writes the report and the state is saved before the stage fails.
-# The full route serves only that diagnosis: after a clean incremental route, a full route of the same top
-# read setup -0.883 ns, where the setup repair had ended at -0.194 ns, since it lays the repaired nets out
-# again.
+# 0.65, the one after the timing repair ended with overflow (GRT-0116) and wrote no report. Should the one
+# after the electrical repair stop so, a full route with congestion allowed writes the report and the state
+# is saved before the stage fails.
 proc end_incremental_route {step} {
   if {[catch {global_route -end_incremental} message]} {
     puts "incremental route after $step: $message"
@@ -29,6 +27,26 @@ proc end_incremental_route {step} {
     write_db $::build_dir/5_1_grt.congested.odb
     error "the incremental route after $step ends with overflow: $report"
   }
+}
+
+# The incremental route after the timing repair can end with overflow where a full route of the same
+# database ends without: on the top of f0ec556 (GRT-0116). A full route lays the repaired nets out again
+# and loses the repair (setup -0.883 ns after a full route of a sixth-pass top whose repair had ended at
+# -0.194 ns), so after one the timing repair runs once more on it. A full route that ends with overflow, or
+# a second pass whose incremental route ends so too, stops the stage.
+proc timing_route_ends {} {
+  if {![catch {global_route -end_incremental} message]} {
+    return 1
+  }
+  puts "incremental route after repair_timing: $message; full route"
+  set report $::report_dir/5_1_grt.repair_timing.congestion.rpt
+  if {[catch {global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $report -verbose}]} {
+    global_route -congestion_iterations 100 -resistance_aware -allow_congestion -congestion_report_file $report \
+      -verbose
+    write_db $::build_dir/5_1_grt.congested.odb
+    error "the full route after repair_timing ends with overflow: $report"
+  }
+  return 0
 }
 
 # GLOBAL ROUTE
@@ -57,19 +75,27 @@ end_incremental_route repair_design
 # Removing buffers with the global routes in place crashes the router's net callbacks
 # (GlobalRouter::removeNet, signal 11), inside an incremental route or not, so the top keeps its rebuffer
 # chains at this stage.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.02 -skip_last_gasp {*}$grt_setup_options
-guard_macro_hold
-repair_timing -hold -hold_margin 0.05
-
-# HOLD IN BYPASS AND SHIFT
 source flow/lib/mode_hold.tcl
-repair_mode_hold $ref_clock_modes -global_routing
-# The modes' constraints read the kit's nominal RC back.
-scale_layer_rc
-detailed_placement
-end_incremental_route repair_timing
+for {set timing_pass 1} {1} {incr timing_pass} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.02 -skip_last_gasp {*}$grt_setup_options
+  guard_macro_hold
+  repair_timing -hold -hold_margin 0.05
+
+  # HOLD IN BYPASS AND SHIFT
+  repair_mode_hold $ref_clock_modes -global_routing
+  # The modes' constraints read the kit's nominal RC back.
+  scale_layer_rc
+  detailed_placement
+  if {[timing_route_ends]} {
+    break
+  }
+  report_stage_timing 5_1_grt_full_route_$timing_pass
+  if {$timing_pass == 2} {
+    error "the incremental route after repair_timing ends with overflow in two passes"
+  }
+}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
