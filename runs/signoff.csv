@@ -4,7 +4,7 @@ ecf_band,bench_pixel_rate_mpps,57.511
 ecf_band,bench_rate_end_ns,436202
 ecf_band,bench_rate_start_ns,97901.5
 ecf_band,bench_solve_max_cycles,436
-ecf_band,cell_area_um2,919562
+ecf_band,cell_area_um2,919574
 ecf_band,core_area_um2,2.39783e+06
 ecf_band,die_area_um2,2.42077e+06
 ecf_band,excepted_endpoints,2270
@@ -12,11 +12,11 @@ ecf_band,exceptions,16
 ecf_band,hold_slack_ns,0.050872
 ecf_band,max_delays_ns,48.695
 ecf_band,period_ns,40
-ecf_band,power_mw,53.6614
-ecf_band,setup_slack_ns,0.000314
+ecf_band,power_mw,53.6621
+ecf_band,setup_slack_ns,0.09522
 ecf_band,synth_cells,40154
 ecf_band,timed_endpoints,39856
-ecf_band,wire_length_um,2.50248e+06
+ecf_band,wire_length_um,2.50252e+06
 ecf_top,bench_eig_wait_max_cycles,1821
 ecf_top,bench_pixel_rate_mpps,57.511
 ecf_top,bench_rate_end_ns,436202
