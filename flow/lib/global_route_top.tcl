@@ -33,7 +33,10 @@ proc end_incremental_route {step} {
 # database ends without: on the top of f0ec556 (GRT-0116). A full route lays the repaired nets out again
 # and loses the repair (setup -0.883 ns after a full route of a sixth-pass top whose repair had ended at
 # -0.194 ns), so after one the timing repair runs once more on it. A full route that ends with overflow, or
-# a second pass whose incremental route ends so too, stops the stage.
+# a second pass whose incremental route ends so too, stops the stage. On a copy of that top's tree stage the
+# second pass ended without overflow at setup -0.582 ns; on the top of dd0da37 its repair, which began at
+# -0.861 ns on the full route, stopped in the router (GRT-0228, a horizontal edge usage of 65535 against
+# 5100 at (24, 562)).
 proc timing_route_ends {} {
   if {![catch {global_route -end_incremental} message]} {
     return 1
@@ -91,6 +94,7 @@ for {set timing_pass 1} {1} {incr timing_pass} {
   if {[timing_route_ends]} {
     break
   }
+  estimate_parasitics -global_routing
   report_stage_timing 5_1_grt_full_route_$timing_pass
   if {$timing_pass == 2} {
     error "the incremental route after repair_timing ends with overflow in two passes"
