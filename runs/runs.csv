@@ -43,3 +43,9 @@ sixth_top_a85c593_eco_copy,a85c593,ecf_top 5_4_eco (on a copy of the routed top 
 sixth_top_6088fea_eco,6088fea,ecf_top 5_4_eco (r2 kept),0.043,0.000,0.050,,0,
 sixth_top_6088fea_signoff,6088fea,ecf_top sign-off PASS (--record),0.043,0.000,0.050,0,0,820733
 sixth_top_6088fea_flat,6088fea,flat timing PASS,0.043,0.000,0.050,,,
+antenna_band_f0ec556_signoff,f0ec556,ecf_band sign-off FAIL (slack),-0.000561,,0.050872,0,0,9.1956e+05
+antenna_band_9c4cffa_eco,9c4cffa,"ecf_band 5_4_eco (r2 kept, slew buffers)",0.094,0.000,0.051,,0,
+antenna_band_9c4cffa_signoff,9c4cffa,ecf_band sign-off PASS (--record),0.09522,,0.050872,0,0,919574
+antenna_top_f0ec556_grt,f0ec556,ecf_top 5_1_grt stopped (GRT-0116 after repair_timing),,,,,,
+antenna_top_dd0da37_grt_copy,dd0da37,ecf_top 5_1_grt (on a copy of the tree stage of f0ec556; full route and second repair),-0.582,-39.022,0.050,0,,
+antenna_top_dd0da37_grt,dd0da37,ecf_top 5_1_grt stopped (GRT-0228 in the second repair),,,,,,

@@ -9,7 +9,7 @@ mux, the reset logic and a black-box PLL.
 
 ![ecf_band routed: the 64x64 and two 512x64 SRAMs on the north edge, two 512x64 on the south edge, the projection bay at the south-east, Metal2 to Metal4 wiring between](runs/ecf_band_routed.png)
 
-*The routed band (`make picture`, from `build/ecf_band/6_final.def` of commit f2b0625).*
+*The routed band (`make picture`, from `build/ecf_band/6_final.def` of commit 9c4cffa).*
 
 ![ecf_top routed: the top's column of cells on the west side, the four bands stacked east of it with 20 um channels between them, the PLL at the south-west corner](runs/ecf_top_routed.png)
 
@@ -25,50 +25,57 @@ constraints in [doc/constraints.rst](doc/constraints.rst) and the review table i
 
 Figures name the commit and the run behind them. Timing is sign-off's: extracted parasitics, 5% derates,
 300 ps of setup and 50 ps of hold uncertainty, slow (1.08 V, 125 C), typical and fast (1.32 V, -40 C)
-corners. The band runs at 8 cycles per pixel. Its figures come from its layout at commit f2b0625 and its whole
-sign-off run at commit 59b6f2f ([runs/sixth_pass.rst](runs/sixth_pass.rst)), which is **SIGNOFF PASS** with
-29 checks and the record compared; built again from an empty `build/` at commit 7c23590, and signed off
-again at 6743f25, the band came out the same and passed. The top's figures come from its layout at commit
-6088fea on that band and its whole sign-off run (`--record`) at that commit, which is **SIGNOFF PASS** with
-30 checks; flat timing, the clock-tree check and every own check pass on that layout.
+corners. The band runs at 8 cycles per pixel. Its figures come from its layout at commit 9c4cffa, with the
+antenna diodes ([runs/antenna_diodes.rst](runs/antenna_diodes.rst)), routed from an empty `build/` at commit
+f0ec556, and from its whole sign-off run (`--record`) at 9c4cffa, which is **SIGNOFF PASS** with 28 checks.
+The top's figures come from its layout at commit 6088fea, on the band of f2b0625 and without the diodes, and
+its whole sign-off run (`--record`) at that commit, which is **SIGNOFF PASS** with 30 checks; flat timing, the
+clock-tree check and every own check passed on that layout. No top has been built with the diodes yet.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.064 ns in every mode; +0.578 ns typical and +0.815 ns fast in `func` and `bypass`, +0.483 and +0.732 in `shift`. Top: +0.043 ns in `func` at the slow corner (`u_solver` stage 16 to `butterfly_q`), +2.587 ns typical and +3.364 ns fast in `func`, +12.270 ns slow in `bypass` and `shift`. Flat (`make flat-timing`): +0.043 ns (slow, `func`), every other mode and corner and every band budget met | band f2b0625; top 6088fea, its sign-off run; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| hold | 50 ps uncertainty at every corner | band: +0.050 ns (fast), +0.100 (typical), +0.167 (slow), every mode. Top: +0.050 ns (fast), +0.093 (typical), +0.159 (slow), every mode. Flat: +0.050 ns (fast) in every mode, +0.146 ns (slow) in `bypass` and `shift`, +0.159 ns (slow) in `func`; no `scan_in` path among the 20 worst in `shift` (the 20th +0.052 ns fast, +0.180 ns slow) | band f2b0625; top 6088fea, its sign-off run and `make flat-timing` |
+| core clock, setup | 115 MHz (8.695 ns) at the slow corner, every mode | band: +0.095 ns in every mode; +0.574 ns typical and +0.794 ns fast in `func` and `bypass`, +0.515 and +0.747 in `shift`. Top: +0.043 ns in `func` at the slow corner (`u_solver` stage 16 to `butterfly_q`), +2.587 ns typical and +3.364 ns fast in `func`, +12.270 ns slow in `bypass` and `shift`. Flat (`make flat-timing`): +0.043 ns (slow, `func`), every other mode and corner and every band budget met (on the band of f2b0625) | band 9c4cffa, its sign-off run; top 6088fea, its sign-off run; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| hold | 50 ps uncertainty at every corner | band: +0.051 ns (fast), +0.112 (typical), +0.181 (slow), every mode. Top: +0.050 ns (fast), +0.093 (typical), +0.159 (slow), every mode. Flat: +0.050 ns (fast) in every mode, +0.146 ns (slow) in `bypass` and `shift`, +0.159 ns (slow) in `func`; no `scan_in` path among the 20 worst in `shift` (the 20th +0.052 ns fast, +0.180 ns slow) | band 9c4cffa, its sign-off run; top 6088fea, its sign-off run and `make flat-timing` |
 | throughput | one pixel per 8 cycles per band, 57.5 Mpixel/s for four bands | 57.511 Mpixel/s at 8 cycles per pixel (the top's limit, at least 57.5, passes) | bench `workload`, band sign-off run of 59b6f2f and CI of d2a3582 |
 | solver latency | at most 448 cycles per band | 436 cycles | same |
 | eigenvector round trip | within 2,048 cycles of a window's last sample | 1,821 cycles (fourth band), within the 2,031 cycles that a band absorbs at 8 cycles per pixel | same, band testbench run `absorb` |
-| band size | about 16,000 cells (limit file: 32,000) | 40,154 synthesized, 37,727 by sign-off's count (buffers and ties aside), 50,721 placed after routing (909,356 um2); size check passes | band sign-off run of 59b6f2f |
+| band size | about 16,000 cells (limit file: 32,000) | 40,154 synthesized, 37,727 by sign-off's count (buffers and ties aside), 52,355 placed after routing (919,574 um2), 1,500 of them antenna diodes; size check passes | band sign-off run of 9c4cffa |
 | top size | about 14,000 cells (limit file: 28,000) | 48,051 synthesized, 38,174 by sign-off's count (buffers and ties aside; size check passes), 53,460 on the final layout (820,733 um2) | top 6088fea, its sign-off run |
-| band utilization | 52% on the final layout | 53.7% (`make targets-final`, PASS in its 50 to 54% window), sign-off's figure 65.1% | band f2b0625 |
-| outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (11.57 mm2, 1.457:1, `scripts/check_top_targets.py` on the top that CI places); band 2,398.56 x 1,009.26 um. At 52% the band (909,356 um2 of cells) needs 1,748,762 um2 free, 53,944 more than its 1,694,818; at 9,049 um2 a row of 3.78 um, six more rows give 51.99%, so band 2,398.56 x 1,031.94 um and die 2,817.60 x 4,195.80 um (11.82 mm2, 1.489:1) | CI of d2a3582, [runs/top_floorplan.rst](runs/top_floorplan.rst), [runs/band_floorplan.rst](runs/band_floorplan.rst), band sign-off run |
+| band utilization | 52% on the final layout | **54.3%: missed** (`make targets-final` FAILS against its 50 to 54% window; 53.7% on the band of f2b0625 before the diodes), sign-off's figure 65.5% | band 9c4cffa |
+| outline | at most 1.5:1 | die 2,817.60 x 4,105.08 um (11.57 mm2, 1.457:1, `scripts/check_top_targets.py` on the top that CI places); band 2,398.56 x 1,009.26 um. At 52% the band of 9c4cffa (919,574 um2 of cells) needs 1,768,412 um2 free, 73,594 more than its 1,694,818; at 9,049 um2 a row of 3.78 um, eight more rows give 52.04%, so band 2,398.56 x 1,039.50 um and die 2,817.60 x 4,226.04 um (1.4999:1); nine rows (51.77%) would give 1.505:1 (arithmetic on these figures, not built) | CI of d2a3582, [runs/top_floorplan.rst](runs/top_floorplan.rst), [runs/band_floorplan.rst](runs/band_floorplan.rst), band sign-off run of 9c4cffa |
 | channels | at most 30 um, no cells | three channels of 20.00 um, none of 46,370 placed cells in them (CI); on the final top, none of 139,781 instances | CI of d2a3582; `make top-targets-final` on top 6088fea (`scripts/check_top_targets.py`) |
-| pin edges | sample lanes west, flow lanes east, ring and reference south beside the PLL | band: 149 signal pins on their sides. Top: 136 west, 72 east and 42 south pins in place, the south pins at x 187.58 to 382.18 um between the PLL (162.40 um) and the foot of `u_band3` (386.40 um) | `make targets-final` on band f2b0625; CI of d2a3582 and `make top-targets-final` on top 6088fea |
-| scan | full scan, chains within 10% | routed band: 2 chains of 3,072 flops, one lockup latch fed by a synchronizer's last stage, shifted whole (`scripts/scan_shift.py --level ecf_band` on the final netlist). Chip: 8 chains of 3,621 to 3,624 flops (spread 0.1%), 28,971 flops, each top segment of 549 flops in front of one band chain, shifted whole | `make targets-final` and `make scan-shift-final` on band f2b0625 and top 6088fea |
-| coverage | 90% of lines and branches at each level | band 99.88% and 99.73%; top 99.26% and 97.81% | band sign-off run of 59b6f2f; top in CI of d2a3582 |
-| mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20 (survivors 12, 91 and 105); top 29 of 30, 18 of 20 (survivors 13, 100 and 102) | same, [runs/mutants.rst](runs/mutants.rst) |
+| pin edges | sample lanes west, flow lanes east, ring and reference south beside the PLL | band: 149 signal pins on their sides (9c4cffa). Top: 136 west, 72 east and 42 south pins in place, the south pins at x 187.58 to 382.18 um between the PLL (162.40 um) and the foot of `u_band3` (386.40 um) | `make targets-final` on band 9c4cffa; CI of d2a3582 and `make top-targets-final` on top 6088fea |
+| scan | full scan, chains within 10% | routed band: 2 chains of 3,072 flops, one lockup latch fed by a synchronizer's last stage, shifted whole (`scripts/scan_shift.py --level ecf_band` on the final netlist). Chip: 8 chains of 3,621 to 3,624 flops (spread 0.1%), 28,971 flops, each top segment of 549 flops in front of one band chain, shifted whole | band: `make targets-final` and `scripts/scan_shift.py --level ecf_band` on band 9c4cffa; chip: `make scan-shift-final` on top 6088fea (band f2b0625) |
+| coverage | 90% of lines and branches at each level | band 99.88% and 99.73%; top 99.26% and 97.81% | band sign-off run of 9c4cffa; top in CI of d2a3582 |
+| mutants | 26 of 30, 14 of 20 control | band 29 of 30, 18 of 20 (survivors 12, 91 and 105); top 29 of 30, 18 of 20 (survivors 13, 100 and 102) | band sign-off run of 9c4cffa; top in CI of d2a3582; [runs/mutants.rst](runs/mutants.rst) |
 | bench time | twelve runs under 40 s together | top 19.6 s of RTL simulation (sign-off's `rtl_simulation_s`) in CI of d2a3582 at the lowest priority beside a layout; band 3.7 s (workload run alone) | CI of d2a3582, band sign-off run of 59b6f2f |
-| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VDD 1.24 mV (0.104%), VSS 0.756 mV (0.063%). Top: VDD 0.638 mV (0.053%), VSS 0.766 mV (0.064%), `VDDA` 0.236 mV (0.020%; `make keepout-final`: 0.236 mV at 4 mA against 24 mV) | band sign-off run of 59b6f2f; top 6088fea |
-| power | (reported) | band 53.63 mW over the measured part of the workload, typical corner (46.28 mW at 10 cycles per pixel); top 252.1 mW with each band at its own 53.63 mW (219.5 mW at 10 cycles per pixel) | band sign-off run of 59b6f2f; top 6088fea |
-| DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (135,100 instances), 0 antenna nets, 0 router violations; the kit's antenna deck without the credit for diodes joined only on a higher metal finds no marker either. Top: 0 DRC markers (590 KLayout rules; sign-off runs no extra deck above 10,000 cells), LVS clean (139,785 instances, 57,322 nets), 0 antenna nets, 0 router violations | band sign-off run of 59b6f2f; top 6088fea; [runs/sixth_pass.rst](runs/sixth_pass.rst) |
-| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** (29 checks, record 20 of 20, lock included; again at 7c23590 and 6743f25). Top **SIGNOFF PASS**: 30 checks at 6088fea (`--record`), 31 at 6743f25 with the record compared (20 of 20). The release bars (`--release`) pass at both levels at 6743f25. `make signoff` of 6743f25 passes every line: `four-state`, `scan-shift-final`, `keepout-final`, `targets-final`, `top-targets-final`, `flat-timing`, `clock-tree` (forwarded clock 0.948 ns slow and 0.411 ns fast ahead of the top's core registers) and `handoff` | band sign-off runs of 59b6f2f, 7c23590 and 6743f25; top 6088fea and 6743f25; [runs/make_signoff.rst](runs/make_signoff.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst) |
+| static IR | 3% per digital rail (1.5% a level), 2% on `VDDA` at 4 mA | band VDD 1.24 mV (0.103%), VSS 0.755 mV (0.063%). Top: VDD 0.638 mV (0.053%), VSS 0.766 mV (0.064%), `VDDA` 0.236 mV (0.020%; `make keepout-final`: 0.236 mV at 4 mA against 24 mV) | band sign-off run of 9c4cffa; top 6088fea |
+| power | (reported) | band 53.66 mW over the measured part of the workload, typical corner (46.28 mW at 10 cycles per pixel, band of 59b6f2f); top 252.1 mW with each band at its own 53.63 mW of f2b0625 (219.5 mW at 10 cycles per pixel) | band sign-off run of 9c4cffa; top 6088fea |
+| DRC, LVS, antennas | clean | band: 0 DRC markers (862 KLayout rules, main and extra decks), LVS clean (136,211 instances, 57,377 nets), 0 antenna nets, 0 router violations; the strict antenna check (`scripts/antenna_strict.py`) on its GDS: 31 rules, 0 markers. Top, without the diodes: 0 DRC markers (590 KLayout rules; sign-off runs no extra deck above 10,000 cells), LVS clean (139,785 instances, 57,322 nets), 0 antenna nets, 0 router violations; the strict check has not run on a top with the diodes | band sign-off run of 9c4cffa and `scripts/antenna_strict.py` on its GDS; top 6088fea; [runs/antenna_diodes.rst](runs/antenna_diodes.rst) |
+| sign-off | SIGNOFF PASS at every level and flat | band **SIGNOFF PASS** at 9c4cffa (28 checks, `--record`); before the diodes 29 checks with the record 20 of 20 at 59b6f2f, 7c23590 and 6743f25. Top **SIGNOFF PASS**: 30 checks at 6088fea (`--record`), 31 at 6743f25 with the record compared (20 of 20). The release bars (`--release`) pass at both levels at 6743f25. `make signoff` of 6743f25 passes every line: `four-state`, `scan-shift-final`, `keepout-final`, `targets-final`, `top-targets-final`, `flat-timing`, `clock-tree` (forwarded clock 0.948 ns slow and 0.411 ns fast ahead of the top's core registers) and `handoff` | band sign-off runs of 59b6f2f, 7c23590 and 6743f25; top 6088fea and 6743f25; [runs/make_signoff.rst](runs/make_signoff.rst), [runs/sixth_pass.rst](runs/sixth_pass.rst) |
 
 ## Status
 
 Closed: the specification, interfaces and review table; the reference model and its cases; the RTL of every
 unit at full size, with the band at 8 cycles per pixel; both testbenches; coverage and mutants at both levels;
-constraints for every mode; the band from its RTL through clock tree, routing, antenna repair, ECO, fill, GDS
-and its views, signed off; the top from its RTL to GDS on this band, signed off, with flat timing and the
-clock-tree check met and its hand-off views gathered; the project's own checks of the band (utilization, macros, halos, pin sides, chains, layers)
-and of the top (outline, channels, pin edges) in CI and on the final layout, scan shift through every chip
-chain, the PLL keep-out and the four-state reset run.
+constraints for every mode; the band from its RTL through clock tree, antenna diodes, routing, antenna repair,
+ECO, fill, GDS and its views, signed off (commit 9c4cffa); the project's own checks of the band (utilization,
+macros, halos, pin sides, chains, layers) and of the top (outline, channels, pin edges) in CI; the strict
+antenna check held to its drawn cases in CI.
 
-`make signoff` passed every line at commit 6743f25 on the built layouts of this design (both whole sign-off
-runs with their records compared, every own check and the hand-off; no layout stage ran again). The last
-`make signoff` from a clean checkout that passed every line was that of commit 8409824, resumed at 308f88f,
-with the bands at 10 cycles per pixel ([runs/make_signoff.rst](runs/make_signoff.rst)); the design of this commit has not been rebuilt from
-a clean checkout.
+Open: the top has not been built to GDS with the antenna diodes. Its figures below are those of commit
+6088fea, whose top, on the band of f2b0625 and without the diodes, was signed off (with flat timing, the
+clock-tree check, scan shift through every chip chain, the PLL keep-out and the hand-off views). The strict
+antenna check of the top's GDS, which finds the faults that sign-off's antenna check does not see inside the
+bands and SRAMs, has not run on a top with the diodes ([runs/antenna_diodes.rst](runs/antenna_diodes.rst)).
+
+`make signoff` passed every line at commit 6743f25 on the built layouts of that design (both whole sign-off
+runs with their records compared, every own check and the hand-off; no layout stage ran again). At commit
+f0ec556, from an empty `build/`, it wrote `ecf_band FAIL` (slack, -0.000561 ns) and `four-state PASS`, and
+was stopped when the top's global routing ended with overflow. Commit 9c4cffa answers the first; the second
+is open (below). The
+last `make signoff` from a clean checkout that passed every line was that of commit 8409824, resumed at
+308f88f, with the bands at 10 cycles per pixel ([runs/make_signoff.rst](runs/make_signoff.rst)).
 
 **RTL freeze** was declared at commit d8089e4. RTL changes since then, each with its reason: the solver's
 `code_bits` became a packed array (commit 79a416d), because the rtl check could not pair the registers that
@@ -78,8 +85,20 @@ reset is asserted, and the band runs at 8 cycles per pixel (commit 2299e2b, [run
 
 Open, in the order we will take them:
 
+- The top with the antenna diodes: its layout to GDS, the strict antenna check of its GDS (`make
+  antenna-strict`), its whole sign-off and the own checks on it.
+- The top's global routing (`flow/lib/global_route_top.tcl`) does not end on this design. On the top of
+  f0ec556 the incremental route after the timing repair ended with overflow (GRT-0116), where a full route of
+  the same database ended without. Since dd0da37 the full route then stands and the timing repair runs once
+  more on it: on a copy of that top's tree stage the stage ended at setup -0.582 ns (TNS -39.0 ns), where the
+  top of 15c995c had ended at -0.325 ns in one pass; on the top of dd0da37 (band of 9c4cffa) the second
+  repair, which began at -0.861 ns, stopped in the router (GRT-0228, an edge usage of 65535 against 5100).
+- The band's utilization on its final layout is 54.3% (9c4cffa), over the 52% target and the 50 to 54% window
+  of `make targets-final`, which fails; the 1,500 antenna diodes and the ECO's buffers added 10,218 um2 of
+  cells to the 909,356 um2 of f2b0625. Eight more rows would give 52.04% and an outline of 1.4999:1 (the
+  outline row).
 - The top's detailed routing took 88 minutes (5,262 s, 25,137 violations after the first pass) with Metal2
-  at 0.5, against 16 minutes for the band.
+  at 0.5 on the top of 6088fea, and 2,119 s on the top of 15c995c.
 - Some registers of the solver pipeline's stages 9 to 15 stand far from the rest of their stage, and the tree
   builder's leaf nets for those gated clocks span up to 1.25 mm (308f88f). The ECO buffers such leaf nets and a
   second round repairs hold behind them. At the tree stage of 7c23590 the top's core registers are clocked
@@ -129,8 +148,9 @@ through placement (stopping on an unconstrained endpoint, a constraint that matc
 macro or an unconnected supply), `signoff run --early` on the band's global placement and on the top's
 netlist, and `scripts/check_targets.py`, which holds the placed band to the floorplan and scan targets. It also
 places the top on views of the placed band, under `build/ci`, and holds it to its outline, channel and pin edge
-targets with `scripts/check_top_targets.py`. A clean clone of commit 8caba44 passed it with an empty HOME in
-12 min 38 s on an otherwise idle machine (6743f25: 17 min 52 s at the lowest priority beside `make signoff`).
+targets with `scripts/check_top_targets.py`. A clean clone of commit dd0da37 passed it with an empty HOME in
+14 min 24 s (`.ci/run` at nice 10, on a machine with 15 cores at 2.0 GHz, beside the band's sign-off and the
+top's global routing); 8caba44 took 12 min 38 s on an otherwise idle machine.
 
 `make band-final band-abstract top-final top-abstract` builds the band from its RTL to GDS and its views, then
 the top with four copies of the band's abstract, and its own views. `make handoff` builds them and gathers
@@ -141,6 +161,6 @@ then the project's own checks (`four-state`, `scan-shift-final`, `keepout-final`
 `build/signoff/summary.txt`. `antenna-strict` (`scripts/antenna_strict.py`) runs a copy of the kit's KLayout
 antenna deck on the top's GDS, bands and SRAMs inside, in which a diode or driver counts for a layer only where
 metal no higher than that layer joins it to the gate, where the kit's deck counts it wherever it joins the
-net. It fails on any marker. It
+net. It fails on any marker. `make signoff`
 fails unless every line says PASS. It takes several hours (3 h 19 min for commit de7e2cc on a machine with 15 cores and little
 else running), most of it in the top's global and detailed routing and the DRC decks, and runs outside CI. The GDS streamer needs KLayout's Python module (`PYTHON_EXE`).
