@@ -150,7 +150,7 @@ netlist, and `scripts/check_targets.py`, which holds the placed band to the floo
 places the top on views of the placed band, under `build/ci`, and holds it to its outline, channel and pin edge
 targets with `scripts/check_top_targets.py`. A clean clone of commit 0ce14af passed it with an empty HOME in
 16 min 22 s on a machine with 15 cores at 2.0 GHz and little else running (dd0da37: 14 min 24 s at nice 10
-beside the band's sign-off and the top's global routing; 8caba44: 12 min 38 s on a faster machine).
+beside the band's sign-off and the top's global routing; 8caba44: 12 min 38 s on an otherwise idle machine).
 
 `make band-final band-abstract top-final top-abstract` builds the band from its RTL to GDS and its views, then
 the top with four copies of the band's abstract, and its own views. `make handoff` builds them and gathers
