@@ -14,42 +14,31 @@ source flow/lib/route_rc.tcl
 scale_layer_rc
 
 # INCREMENTAL ROUTES
-# An incremental route reroutes only the nets that a repair touched. On the sixth-pass top with Metal2 at
-# 0.65, the one after the timing repair ended with overflow (GRT-0116) and wrote no report. Should the one
-# after the electrical repair stop so, a full route with congestion allowed writes the report and the state
-# is saved before the stage fails.
-proc end_incremental_route {step} {
-  if {[catch {global_route -end_incremental} message]} {
-    puts "incremental route after $step: $message"
-    set report $::report_dir/5_1_grt.$step.congestion.rpt
-    global_route -congestion_iterations 100 -resistance_aware -allow_congestion -congestion_report_file $report \
-      -verbose
-    write_db $::build_dir/5_1_grt.congested.odb
-    error "the incremental route after $step ends with overflow: $report"
-  }
-}
+# global_route -end_incremental takes the router's settings from its own flags, as a full route does: without
+# them an incremental route runs 50 congestion iterations and assigns layers without regard to resistance.
+# Each incremental route here is given the full route's flags, and congestion is allowed. Without
+# -allow_congestion, the incremental route after the timing repair stopped with overflow (GRT-0116) on the
+# tops with antenna diodes, and a router so stopped was left in a state that crashed the next incremental
+# step (GRT-0228, or signal 11 in endIncremental); a full route in its place lost the repair (setup -0.883 ns
+# after a full route of the top of b8750c9, whose repair had ended at -0.194 ns). With it, the same route on
+# the same database left no congestion marker. The router's congestion markers after each incremental route
+# are counted, printed and written to the stage's metrics.
+set incremental_route_options {-congestion_iterations 100 -resistance_aware -allow_congestion}
+set incremental_overflow {}
 
-# The incremental route after the timing repair can end with overflow where a full route of the same
-# database ends without: on the top of f0ec556 (GRT-0116). A full route lays the repaired nets out again
-# and loses the repair (setup -0.883 ns after a full route of a sixth-pass top whose repair had ended at
-# -0.194 ns), so after one the timing repair runs once more on it. A full route that ends with overflow, or
-# a second pass whose incremental route ends so too, stops the stage. On a copy of that top's tree stage the
-# second pass ended without overflow at setup -0.582 ns; on the top of dd0da37 its repair, which began at
-# -0.861 ns on the full route, stopped in the router (GRT-0228, a horizontal edge usage of 65535 against
-# 5100 at (24, 562)).
-proc timing_route_ends {} {
-  if {![catch {global_route -end_incremental} message]} {
-    return 1
+proc end_incremental_route {step} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "Global route"]
+  if {$category != "NULL"} {
+    odb::dbMarkerCategory_destroy $category
   }
-  puts "incremental route after repair_timing: $message; full route"
-  set report $::report_dir/5_1_grt.repair_timing.congestion.rpt
-  if {[catch {global_route -congestion_iterations 100 -resistance_aware -congestion_report_file $report -verbose}]} {
-    global_route -congestion_iterations 100 -resistance_aware -allow_congestion -congestion_report_file $report \
-      -verbose
-    write_db $::build_dir/5_1_grt.congested.odb
-    error "the full route after repair_timing ends with overflow: $report"
-  }
-  return 0
+  set report $::report_dir/5_1_grt.$step.congestion.rpt
+  file delete -force $report
+  global_route -end_incremental {*}$::incremental_route_options -congestion_report_file $report
+  set category [$block findMarkerCategory "Global route"]
+  set count [expr {$category == "NULL" ? 0 : [$category getMarkerCount]}]
+  puts "incremental route after $step: $count congested gcells in the router's markers"
+  lappend ::incremental_overflow $step $count
 }
 
 # GLOBAL ROUTE
@@ -78,28 +67,19 @@ end_incremental_route repair_design
 # Removing buffers with the global routes in place crashes the router's net callbacks
 # (GlobalRouter::removeNet, signal 11), inside an incremental route or not, so the top keeps its rebuffer
 # chains at this stage.
-source flow/lib/mode_hold.tcl
-for {set timing_pass 1} {1} {incr timing_pass} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0.02 -skip_last_gasp {*}$grt_setup_options
-  guard_macro_hold
-  repair_timing -hold -hold_margin 0.05
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -skip_last_gasp {*}$grt_setup_options
+guard_macro_hold
+repair_timing -hold -hold_margin 0.05
 
-  # HOLD IN BYPASS AND SHIFT
-  repair_mode_hold $ref_clock_modes -global_routing
-  # The modes' constraints read the kit's nominal RC back.
-  scale_layer_rc
-  detailed_placement
-  if {[timing_route_ends]} {
-    break
-  }
-  estimate_parasitics -global_routing
-  report_stage_timing 5_1_grt_full_route_$timing_pass
-  if {$timing_pass == 2} {
-    error "the incremental route after repair_timing ends with overflow in two passes"
-  }
-}
+# HOLD IN BYPASS AND SHIFT
+source flow/lib/mode_hold.tcl
+repair_mode_hold $ref_clock_modes -global_routing
+# The modes' constraints read the kit's nominal RC back.
+scale_layer_rc
+detailed_placement
+end_incremental_route repair_timing
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
@@ -114,6 +94,10 @@ if {[check_macros] + [check_supplies $supply_nets] + ([check_constrained] && $un
 
 # TIMING
 estimate_parasitics -global_routing
-write_metrics 5_1_grt [report_stage_timing 5_1_grt]
+set figures [report_stage_timing 5_1_grt]
+foreach {step count} $incremental_overflow {
+  dict set figures congested_gcells_$step $count
+}
+write_metrics 5_1_grt $figures
 write_guides $build_dir/5_1_grt.guide
 save_stage 5_1_grt
