@@ -68,9 +68,9 @@ set grt_setup_options {-repair_tns 10}
 # Metal2, the first route of a top placed on the sixth-pass band's views ended with an overflow of 31 after
 # 73 extra iterations, all but two of them vertical, in one row of gcells across the whole column at
 # y = 2,153 to 2,160 um; with 0.5 it ended with none after 9. On the top with its antenna diodes, on the band
-# of 9c4cffa, both adjustments routed and repaired without overflow, but with 0.5 the antenna repair then put
-# 27 jumpers on 25 nets, after which the router held no routes for the estimate (EST-0005, the stage
-# stopped); with 0.45 it put diodes only and the stage ended.
+# of 9c4cffa, both 0.5 and 0.45 routed and repaired without overflow; with 0.5 the stage then stopped at its
+# last estimate (EST-0005: the router held no routes after the antenna repair), for a cause not known, and
+# with 0.45 it ended.
 set route_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # Capacitance scale of the layers per corner on the global routes (flow/lib/route_rc.tcl). On the
 # third-pass top, the nominal extraction of the routed nets over 40 fF came out at a median of 1.03 to 1.12
