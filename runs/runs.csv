@@ -49,3 +49,11 @@ antenna_band_9c4cffa_signoff,9c4cffa,ecf_band sign-off PASS (--record),0.09522,,
 antenna_top_f0ec556_grt,f0ec556,ecf_top 5_1_grt stopped (GRT-0116 after repair_timing),,,,,,
 antenna_top_dd0da37_grt_copy,dd0da37,ecf_top 5_1_grt (on a copy of the tree stage of f0ec556; full route and second repair),-0.582,-39.022,0.050,0,,
 antenna_top_dd0da37_grt,dd0da37,ecf_top 5_1_grt stopped (GRT-0228 in the second repair),,,,,,
+antenna_top_2f394d2_grt_incremental_options,2f394d2+,ecf_top 5_1_grt stopped (GRT-0116 with -congestion_iterations 100 -resistance_aware; then signal 11 in endIncremental),,,,,,
+antenna_top_d93ba19_grt_m2_050,d93ba19 with Metal2 0.5,ecf_top 5_1_grt stopped (EST-0005 after the antenna repair put 27 jumpers; setup and hold are the repairs' last figures),-0.195,,0.050,0,,
+antenna_top_d93ba19_grt,d93ba19,ecf_top 5_1_grt,-0.178,-2.060,0.002,0,,806499
+antenna_top_d93ba19_grt_rebuilt_tree,d93ba19,ecf_top 5_1_grt (on a rebuilt tree stage with other diode names),-0.178,-2.060,0.002,0,,806499
+antenna_top_d93ba19_eco,d93ba19,ecf_top 5_4_eco (r2 kept),0.172,0.000,0.051,,0,817489
+antenna_top_d93ba19_flat,d93ba19,flat timing PASS (band 9c4cffa),0.172,0.000,0.051,,,
+antenna_top_d93ba19_signoff,d93ba19,ecf_top sign-off open (26 checks PASS; DRC and LVS not ended),0.172278,,0.050637,,,
+antenna_top_d93ba19_strict,d93ba19,strict antenna check FAIL (8 markers; one net at 201.4),,,,,,
